@@ -1,0 +1,26 @@
+// Behavioral model of the fakeram7_128x64 SRAM macro, which the platform ships without one.
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0] addr_in,
+  input            we_in,
+  input      [63:0] wd_in,
+  input            clk,
+  input            ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // Read data is valid for the one cycle after a read and unknown otherwise,
+  // as on the other macros of the platform.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+// Wrapper of the 128-word by 64-bit single-port SRAM macro.
+module ncs_sram_128x64 (
+  input  logic          clk,
+  input  logic          read,
+  input  logic          write,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic enable;
+
+  // The macro is enabled by an access request and by nothing else.
+  assign enable = read | write;
+
+  fakeram7_128x64 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  // ACCESS CHECKS
+  always_ff @(posedge clk) begin
+    assert (!$isunknown({read, write}))
+      else $error("%m: access request is unknown");
+    assert (!(read && write))
+      else $error("%m: read and write in one cycle");
+    assert (enable == (read || write))
+      else $error("%m: enable without an access");
+    assert (!enable || !$isunknown(addr))
+      else $error("%m: unknown address in an access");
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+// Wrapper of the 64-word by 256-bit single-port SRAM macro.
+module ncs_sram_64x256 (
+  input  logic          clk,
+  input  logic          read,
+  input  logic          write,
+  input  logic [5:0]  addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic enable;
+
+  // The macro is enabled by an access request and by nothing else.
+  assign enable = read | write;
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  // ACCESS CHECKS
+  always_ff @(posedge clk) begin
+    assert (!$isunknown({read, write}))
+      else $error("%m: access request is unknown");
+    assert (!(read && write))
+      else $error("%m: read and write in one cycle");
+    assert (enable == (read || write))
+      else $error("%m: enable without an access");
+    assert (!enable || !$isunknown(addr))
+      else $error("%m: unknown address in an access");
+  end
+
+endmodule
