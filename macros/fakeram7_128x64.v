@@ -1,4 +1,4 @@
-// Behavioral model of the fakeram7_128x64 SRAM macro, which the platform ships without one.
+// Behavioral model of the fakeram7_128x64 SRAM macro with a plain write.
 module fakeram7_128x64 (
   output reg [63:0] rd_out,
   input      [6:0] addr_in,
@@ -10,8 +10,8 @@ module fakeram7_128x64 (
 
   reg [63:0] mem [0:127];
 
-  // Read data is valid for the one cycle after a read and unknown otherwise,
-  // as on the other macros of the platform.
+  // Read data is valid for the one cycle after an access and unknown
+  // otherwise, so a consumer that registers it late is caught.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

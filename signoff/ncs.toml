@@ -18,12 +18,15 @@ sdc = ["constraints/ncs_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
