@@ -48,3 +48,13 @@ reason = "scan chains are stitched after global placement"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "reset ports are asynchronous and sampled by two plain flops in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bridge_req", "u_regs.bridge_ack", "u_regs.core_reset_flag", "u_apb.core_reset_flag_ack"]
+reason = "four-phase handshake levels between clk and pclk, each sampled by two plain flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bridge_write", "u_apb.bridge_addr", "u_apb.bridge_wdata", "u_regs.bridge_rdata", "u_regs.bridge_error"]
+reason = "transfer fields held stable while the synchronized request or acknowledge qualifies them"
