@@ -14,7 +14,7 @@ SOURCES = [
     ROOT / "rtl" / "ncs_apb_bridge.sv",
     ROOT / "rtl" / "ncs_regs.sv",
     ROOT / "rtl" / "ncs_report_fifo.sv",
-    HERE / "clock_gate_cell.sv",
+    ROOT / "tb" / "cells" / "ICGx4_ASAP7_75t_L.v",
     HERE / "tb_apb.sv",
 ]
 

@@ -18,7 +18,8 @@ SOURCES = [
     ROOT / "rtl" / "ncs_pss_multiplier.sv",
     ROOT / "rtl" / "ncs_nco_table.sv",
     ROOT / "rtl" / "ncs_capture.sv",
-    HERE / "cells.sv",
+    ROOT / "tb" / "cells" / "ICGx4_ASAP7_75t_L.v",
+    ROOT / "macros" / "fakeram_256x128.v",
     HERE / "tb_capture.sv",
 ]
 

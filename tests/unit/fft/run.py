@@ -21,7 +21,7 @@ SOURCES = [
     ROOT / "rtl" / "ncs_fft_radix8.sv",
     ROOT / "rtl" / "ncs_fft_multiplier.sv",
     ROOT / "rtl" / "ncs_fft.sv",
-    HERE / "ICGx4_ASAP7_75t_L.sv",
+    ROOT / "tb" / "cells" / "ICGx4_ASAP7_75t_L.v",
     HERE / "tb_fft.sv",
 ]
 

@@ -19,7 +19,8 @@ SOURCES = [
     ROOT / "rtl" / "ncs_pss_multiplier.sv",
     ROOT / "rtl" / "ncs_pss_taps.sv",
     ROOT / "rtl" / "ncs_pss.sv",
-    HERE / "cells.sv",
+    ROOT / "tb" / "cells" / "ICGx4_ASAP7_75t_L.v",
+    ROOT / "macros" / "fakeram7_2048x39.v",
     HERE / "tb_pss.sv",
 ]
 

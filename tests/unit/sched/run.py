@@ -20,7 +20,7 @@ SOURCES = [
     ROOT / "rtl" / "ncs_sched_align.sv",
     ROOT / "rtl" / "ncs_sched_context.sv",
     ROOT / "rtl" / "ncs_sched.sv",
-    HERE / "ICGx4_ASAP7_75t_L.sv",
+    ROOT / "tb" / "cells" / "ICGx4_ASAP7_75t_L.v",
     HERE / "tb_sched.sv",
 ]
 

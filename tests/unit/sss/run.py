@@ -21,7 +21,8 @@ SOURCES = [
     ROOT / "rtl" / "ncs_sss_hypothesis.sv",
     ROOT / "rtl" / "ncs_sss_metric.sv",
     ROOT / "rtl" / "ncs_sss.sv",
-    HERE / "cells.sv",
+    ROOT / "tb" / "cells" / "ICGx4_ASAP7_75t_L.v",
+    ROOT / "macros" / "fakeram7_256x32.v",
     HERE / "tb_sss.sv",
 ]
 LANE_COUNTS = (24, 32, 40, 48)
