@@ -74,7 +74,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=registers"
+      "+test=registers",
+      "+test=backpressure",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=idle",
+      "+test=measure_load",
+      "+test=measure",
+      "+test=full_load",
+      "+test=search",
+      "+test=detect",
+      "+test=search16"
     ]
   },
   "spec": "doc/plan.rst",
