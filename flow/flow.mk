@@ -1,0 +1,88 @@
+# LAYOUT FLOW THROUGH PLACEMENT
+
+NCS_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD ?= $(NCS_ROOT)/build/flow
+LANES ?=
+
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(NCS_ROOT)/design.json"))["top"])')
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(NCS_ROOT)/design.json"))["files"]))')
+DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(NCS_ROOT)/design.json"))["macros"]))')
+
+FUNC_SDC := $(NCS_ROOT)/constraints/ncs_func.sdc
+SHIFT_SDC := $(NCS_ROOT)/constraints/ncs_shift.sdc
+
+# The platform's list is extended on the command line, since its own file
+# would overwrite a setting in the design's configuration.
+NCS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*
+
+ORFS_RESULTS := $(FLOW_BUILD)/results/asap7/ncs/base
+ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(NCS_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	NCS_ROOT=$(NCS_ROOT) \
+	DONT_USE_CELLS="$(NCS_DONT_USE)" \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place
+
+# SYNTHESIS
+synth: $(FLOW_BUILD)/synth.v
+
+$(FLOW_BUILD)/synth.v: $(addprefix $(NCS_ROOT)/,$(DESIGN_RTL)) $(FUNC_SDC) $(NCS_ROOT)/constraints/ncs_common.sdc $(SYNTH_SCRIPT)
+	$(call synth_netlist,$(FLOW_BUILD)/synth,$(FUNC_SDC))
+	mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	echo "source $(FUNC_SDC)" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) do-1_synth > $(FLOW_BUILD)/synth_odb.log 2>&1 || (tail -40 $(FLOW_BUILD)/synth_odb.log; exit 1)
+	cp $(FLOW_BUILD)/synth/synth.v $@
+
+# FLOORPLAN
+floorplan: $(FLOW_BUILD)/floorplan.def
+
+$(FLOW_BUILD)/floorplan.def: $(FLOW_BUILD)/synth.v $(wildcard $(NCS_ROOT)/flow/*.tcl) $(NCS_ROOT)/flow/config.mk
+	$(ORFS_MAKE) do-floorplan > $(FLOW_BUILD)/floorplan.log 2>&1 || (tail -40 $(FLOW_BUILD)/floorplan.log; exit 1)
+	NCS_ODB=$(ORFS_RESULTS)/2_floorplan.odb NCS_DEF=$@ $(OPENROAD_EXE) -exit $(NCS_ROOT)/flow/write_def.tcl > /dev/null
+
+# PLACEMENT
+place: $(FLOW_BUILD)/placed.def
+
+$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def
+	$(ORFS_MAKE) do-place > $(FLOW_BUILD)/place.log 2>&1 || (tail -40 $(FLOW_BUILD)/place.log; exit 1)
+	NCS_ODB=$(ORFS_RESULTS)/3_place.odb NCS_DEF=$@ $(OPENROAD_EXE) -exit $(NCS_ROOT)/flow/write_def.tcl > /dev/null
+
+# LANE COUNT
+# Cell counts of the netlist at every lane count that the plan allows.
+LANE_COUNTS ?= 24 32 40 48
+
+.PHONY: lanes
+lanes: $(foreach lanes,$(LANE_COUNTS),$(FLOW_BUILD)/lanes/$(lanes)/synth.v)
+	@for lanes in $(LANE_COUNTS); do \
+	  printf "LANES %s: " $$lanes; grep -o "FLOW-040.*registers" $(FLOW_BUILD)/lanes/$$lanes/synth.log; \
+	done
+
+$(FLOW_BUILD)/lanes/%/synth.v: $(addprefix $(NCS_ROOT)/,$(DESIGN_RTL)) $(FUNC_SDC) $(SYNTH_SCRIPT)
+	$(call synth_netlist,$(FLOW_BUILD)/lanes/$*,$(FUNC_SDC),$*)
+
+# PLACED TIMING
+.PHONY: place-timing
+place-timing: $(FLOW_BUILD)/placed_timing.txt
+
+$(FLOW_BUILD)/placed_timing.txt: $(FLOW_BUILD)/placed.def
+	NCS_DEF=$< NCS_SDC=$(FUNC_SDC) NCS_REPORT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(STA_EXE) -exit $(NCS_ROOT)/flow/timing.tcl > $(FLOW_BUILD)/placed_timing.log 2>&1
+
+# LAYOUT CHECK
+.PHONY: check-layout
+check-layout: $(FLOW_BUILD)/placed.def
+	python3 $(NCS_ROOT)/scripts/check_layout.py $< --synth $(FLOW_BUILD)/synth.v
+
+# LAYOUT PICTURE
+# Pictures come from openroad, since the layout tool draws none.
+.PHONY: place-picture
+place-picture: $(FLOW_BUILD)/placed.png
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def
+	NCS_DEF=$< NCS_PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	openroad -exit $(NCS_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/placed_picture.log 2>&1

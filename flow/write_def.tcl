@@ -1,0 +1,2 @@
+read_db $::env(NCS_ODB)
+write_def $::env(NCS_DEF)
