@@ -389,7 +389,6 @@ def case_registers(settings):
 
     # Reset values
     case.read(ID, ID_VALUE)
-    case.read(ID | 2, ID_VALUE)
     for address in (CONTROL, COMMAND, REPORT_LEVEL, INT_STATUS, INT_ENABLE, CFG_SEARCH,
                     CFG_DETECT, CFG_MEASURE, CFO_STEP, COUNT_JOBS, COUNT_REPORTS, COUNT_REFUSED):
         case.read(address, 0)
@@ -416,9 +415,15 @@ def case_registers(settings):
         case.read_error(address)
         case.write_error(address, 0x12345678)
 
+    # Unaligned addresses are refused, not rounded down
+    case.read_error(ID | 2)
+    case.write_error(CFG_SEARCH | 1, 0x12345678)
+    case.read(CFG_SEARCH, 0x00155555)
+
     # Context window
     patterns = [(0x01234567 * (index + 1)) & 0xFFFFFFFF for index in range(8)]
     case.write_context(9, patterns)
+    case.write_error(CONTEXT + 32 * 9 + 2, 0x12345678)
     case.write(CONTEXT + 32 * 63 + 28, 0xDEADBEEF)
     for index, value in enumerate(patterns):
         case.read(CONTEXT + 32 * 9 + 4 * index, value)

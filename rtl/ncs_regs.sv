@@ -113,8 +113,7 @@ module ncs_regs (
                      | (state != IDLE)
                      | (|sched_events)
                      | cmd_valid
-                     | (irq != irq_next)
-                     | (core_reset_flag & flag_ack_sync);
+                     | (irq != irq_next);
 
   ncs_clock_gate u_gate (
     .clk         (clk),
@@ -212,8 +211,11 @@ module ncs_regs (
       ctx_req <= 1'b0;
     end else begin
       case (state)
+        // Hold off requests until the APB side has acknowledged the reset
+        // flag. That side ends a transfer cut by the reset with pslverr, so
+        // serving its request after the reset would give an error with effect.
         WAIT_LOW: begin
-          if (!request_sync) begin
+          if (!request_sync && !core_reset_flag) begin
             state <= IDLE;
           end
         end
@@ -292,6 +294,14 @@ module ncs_regs (
       core_reset_flag <= 1'b1;
     end else if (flag_ack_sync) begin
       core_reset_flag <= 1'b0;
+    end
+  end
+
+  // SERVICE CHECK
+  always_ff @(posedge gclk) begin
+    if (!reset && execute) begin
+      assert (!core_reset_flag)
+        else $error("register transfer served while core_reset_flag is high");
     end
   end
 

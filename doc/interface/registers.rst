@@ -98,11 +98,11 @@ Errors
 
 A transfer ends with ``apb_pslverr`` in these cases, and then it has no effect and ``apb_prdata`` is 0:
 
-- the address is in none of the rows above (0x01C, and 0x03C to 0x7FC), or its bits 1:0 are not 0;
+- the address is in none of the rows above (0x01C, and 0x03C to 0x7FC), or its bits 1:0 are not 0 (a read of 0x002 is refused);
 - it writes ``ID``, ``STATUS``, ``REPORT_LEVEL`` or a counter;
-- the core domain is in reset, or its reset has not yet been seen to end by the APB side (below).
+- the core domain is in reset, or the flag handshake that follows a core reset has not completed (below).
 
-Every other transfer completes without error, including context accesses. We answer unmapped addresses with an error rather than with zero, so that a wrong address in the driver shows at its first access.
+Every other transfer completes without error, including context accesses. We answer unmapped addresses with an error rather than with zero, so that a wrong address in the driver shows at its first access. APB3 has no byte strobes, so every access covers a whole register. An unaligned address is refused rather than rounded down, for the same reason.
 
 Transfers
 ~~~~~~~~~
@@ -177,9 +177,10 @@ Resets
 The core domain (``rst_n``) and the APB domain (``presetn``) are reset independently, and neither reset alone hangs the bus.
 
 - While its reset is high, the core side sets ``core_reset_flag``, a flop that stays high until it sees ``core_reset_flag_ack`` high. The APB side drives ``core_reset_flag_ack`` from its synchronized copy of the flag. While that copy is high, a transfer in progress ends at once with ``apb_pslverr`` and its request is lowered, and a new transfer also ends with ``apb_pslverr`` without a request. The flag lets ``pclk`` see a core reset of the minimum 4 ``clk`` cycles, which is shorter than one ``pclk`` period.
-- After its reset the core side serves no request until it has seen ``bridge_req`` low. Its synchronizer of the request resets to 1, so a request that was raised before the reset, and perhaps served, is never served again.
-- Until the flag handshake has completed, a transfer can still end with ``apb_pslverr``, with no effect. A transfer whose access phase begins 7 or more ``pclk`` cycles after the core reset ends is served normally.
-- A transfer whose request is high and not yet acknowledged when a core reset starts ends with ``apb_pslverr``. It may have taken effect before the reset. The reset clears every register again, but a context write may remain in the context memory, which the reset does not clear.
+- The core side serves no request while ``core_reset_flag`` is high. After the flag has fallen, it waits to see ``bridge_req`` low before it serves one. Its synchronizer of the request resets to 1, so a request that was raised before the reset is never taken for a new one.
+- The APB side lowers the request of a transfer that it ends with ``apb_pslverr`` no later than it raises ``core_reset_flag_ack``, and it raises no new request until it has seen the flag fall. A request that is open when a core reset starts, or that the APB side raises after the reset but before it has seen the flag, is therefore never performed after the reset. Such a transfer ends with ``apb_pslverr`` and has no effect.
+- Until the flag handshake has completed, a new transfer ends with ``apb_pslverr`` and has no effect. A transfer whose access phase begins 7 or more ``pclk`` cycles after the core reset ends is served normally.
+- A transfer that the core side performed before the reset started, while its acknowledge had not yet reached the APB side, also ends with ``apb_pslverr``. The reset clears every register again, so only a context write can remain, in the context memory, which the reset does not clear. Software should repeat a context write that ended with ``apb_pslverr``.
 - While the APB domain is in reset and in its two-cycle reset tail, ``apb_pready`` is low and no transfer is taken. A transfer held by the master is taken in the first cycle after the tail.
 - A request that was raised before the APB reset is still performed by the core side. If the request falls before the core side has answered it, the core side gives no acknowledge for it, so a new request that the APB side raises after its reset is served on its own and never receives the old answer.
 - A core reset empties the report FIFO, and ``rpt_valid`` is low while the core is in reset. The reset clears ``INT_STATUS``, the counters and ``irq``.

@@ -25,7 +25,7 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 9)))
     args = parser.parse_args()
 
-    build = pathlib.Path(args.build)
+    build = pathlib.Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
     # Keep the bench in one C++ function, because a split initial block loses

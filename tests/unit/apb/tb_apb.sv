@@ -376,6 +376,9 @@ module tb_apb;
         fail("command or context request during the core reset");
       end
     end
+    if (core_reset_flag && (bridge_ack || ctx_req || cmd_valid)) begin
+      fail("the register file serves a transfer while core_reset_flag is high");
+    end
     if (cmd_valid) begin
       cmd_pulses++;
       cmd_last = cmd_word;
@@ -495,6 +498,7 @@ module tb_apb;
     apb_expect_error(1'b0, 12'h03C, '0);
     apb_expect_error(1'b0, 12'h400, '0);
     apb_expect_error(1'b1, 12'h7FC, 32'hFFFF_FFFF);
+    apb_expect_error(1'b0, 12'h002, '0);
     apb_expect_error(1'b0, 12'h021, '0);
     apb_expect_error(1'b1, 12'h022, 32'hFFFF_FFFF);
     previous = context_memory[3];
@@ -712,6 +716,7 @@ module tb_apb;
     logic [31:0] rdata;
     logic [8:0] word;
     int served;
+    int served_before_end;
     int delay;
     for (int step = 0; step < 70; step++) begin
       apb_write(CFG_SEARCH, 32'h0000_0777);
@@ -731,12 +736,17 @@ module tb_apb;
           #(delay);
           @(posedge core_reset);
           lost = bridge_req & ~bridge_ack;
+          @(negedge core_reset);
+          served_before_end = count_of(context_requests, tag);
         end
       join
       served = count_of(context_writes, tag);
       if (count_of(context_requests, tag) > 1) fail($sformatf("step %0d: a transfer is served twice", step));
       if (lost && !error) fail($sformatf("step %0d: a transfer lost by the core reset ends without pslverr", step));
       if (!error && served != 1) fail($sformatf("step %0d: a completed write was applied %0d times", step, served));
+      if (error && count_of(context_requests, tag) != served_before_end) begin
+        fail($sformatf("step %0d: a transfer ended with pslverr is served after the core reset", step));
+      end
       wait_pclk(12);
       apb_check(CFG_SEARCH, 32'h0);
       apb_write(CFG_MEASURE, tag);
@@ -744,6 +754,42 @@ module tb_apb;
       apb_transfer(1'b0, 12'h800 | {1'b0, 9'(step), 2'b00}, '0, rdata, error);
       if (error) fail($sformatf("step %0d: context read after the reset fails", step));
     end
+  endtask
+
+  // A short core reset at every point of an open register write. A write that
+  // ends with pslverr must leave the register at its reset value.
+  task automatic test_core_reset_register_sweep();
+    logic error;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    int delay;
+    int refused;
+    refused = 0;
+    for (int step = 0; step < 70; step++) begin
+      value = 32'h0001_0000 | step;
+      delay = 500 + step * 877;
+      fork
+        begin
+          apb_transfer(1'b1, CFG_SEARCH, value, rdata, error);
+        end
+        begin
+          #(delay);
+          core_reset_pulse(3760);
+        end
+      join
+      wait_pclk(12);
+      if (error) begin
+        refused++;
+        apb_check(CFG_SEARCH, 32'h0);
+      end else begin
+        apb_transfer(1'b0, CFG_SEARCH, '0, rdata, error);
+        if (error || (rdata != 32'h0 && rdata != value)) begin
+          fail($sformatf("step %0d: CFG_SEARCH reads 0x%08x after a served write", step, rdata));
+        end
+      end
+      apb_write(CFG_SEARCH, 32'h0);
+    end
+    $display("core reset during a register write: %0d of 70 writes refused", refused);
   endtask
 
   task automatic test_core_reset_long();
@@ -918,6 +964,7 @@ module tb_apb;
     test_fifo();
     test_fifo_reset();
     test_core_reset_sweep();
+    test_core_reset_register_sweep();
     test_core_reset_long();
     wait_pclk(10);
     test_first_access_after_core_reset(3760);
