@@ -83,7 +83,7 @@ module ncs_sched (
   localparam logic [2:0] SELECT_LEADER = 3'd1;
   localparam logic [2:0] SELECT_SHARE  = 3'd2;
   localparam logic [2:0] SELECT_CELL   = 3'd3;
-  localparam logic [2:0] SELECT_MEMBER = 3'd4;
+  localparam logic [2:0] SELECT_REPORT = 3'd4;
 
   localparam logic [11:0] PSS_OFFSET = 12'd834;
   localparam logic [11:0] PSS_TO_SSS = 12'd137;
@@ -161,7 +161,7 @@ module ncs_sched (
   // CONTEXT SETS
   logic [63:0] job_set;                 // contexts of the range not yet taken up
   logic [63:0] share_set;               // contexts still to be tried for the window
-  logic [63:0] member_set;              // contexts of the window, for the reports
+  logic [63:0] report_set;              // contexts whose reports are due
   logic [63:0] cell_set;                // detected members waiting for measurement
   logic [2:0]  scan_select;
   logic [63:0] scan_vector;
@@ -302,6 +302,7 @@ module ncs_sched (
   logic [13:0] candidate_offset;
   logic        candidate_inside;
   logic [4:0]  candidate_ns;
+  logic [3:0]  first_inside;
   logic [8:0]  nid;
 
   // OUTPUT REGISTERS
@@ -449,7 +450,7 @@ module ncs_sched (
       SELECT_LEADER: scan_vector = ((op == OP_MEASURE) ? detected_vector : found_vector) & job_set;
       SELECT_SHARE:  scan_vector = found_vector & share_set;
       SELECT_CELL:   scan_vector = cell_set;
-      default:       scan_vector = member_set;
+      default:       scan_vector = report_set;
     endcase
   end
 
@@ -554,7 +555,26 @@ module ncs_sched (
   // CRS SYMBOLS OF A CELL
   // Twelve CRS symbol times from the subframe before the cell's PSS subframe
   // to the one after are tried in time order, and those inside the window
-  // are measured.
+  // are measured. The scan starts at the first time that is not before the
+  // window, so the first symbol of a cell is ready a fixed time after it starts.
+  always_comb begin
+    if (align_remainder >= 14'd2742) begin
+      first_inside = 4'd0;
+    end else if (align_remainder >= 14'd2194) begin
+      first_inside = 4'd1;
+    end else if (align_remainder >= 14'd1782) begin
+      first_inside = 4'd2;
+    end else if (align_remainder >= 14'd1234) begin
+      first_inside = 4'd3;
+    end else if (align_remainder >= 14'd822) begin
+      first_inside = 4'd4;
+    end else if (align_remainder >= 14'd274) begin
+      first_inside = 4'd5;
+    end else begin
+      first_inside = 4'd6;
+    end
+  end
+
   always_comb begin
     case (cell_index)
       4'd0:    candidate_offset = {2'd0, cell_offset} - 14'd2742;
@@ -592,7 +612,7 @@ module ncs_sched (
       cell_ready <= 1'b0;
       cell_finish_sent <= 1'b0;
       cell_result <= 1'b0;
-      cell_index <= 4'd0;
+      cell_index <= first_inside;
       cell_seen <= 4'd0;
       cell_count <= 4'd0;
       cell_context <= port_context;
@@ -749,7 +769,7 @@ module ncs_sched (
             spacing_odd <= cfg_detect[5] || (cfg_detect[6:5] == 2'd0);
             spacing_step <= (cfg_detect[6:5] == 2'd2) ? 15'd19200 : (cfg_detect[6:5] == 2'd3) ? 15'd28800 : HALF_FRAME;
             measuring <= cfg_detect[7] || (cmd_word[2:0] == OP_MEASURE);
-            symbol_mask <= (cmd_word[2:0] != OP_MEASURE || cfg_measure[7:0] == 8'd0) ? 8'hFF : cfg_measure[7:0];
+            symbol_mask <= (cfg_measure[7:0] == 8'd0) ? 8'hFF : cfg_measure[7:0];
             state <= ST_CHECK;
           end
         end
@@ -771,7 +791,8 @@ module ncs_sched (
 
         ST_RANGE: begin
           job_set <= job_set << first;
-          member_set <= '0;
+          report_set <= '0;
+          report_second <= 1'b0;
           cell_set <= '0;
           bound <= start_time;
           windows_done <= 1'b0;
@@ -907,7 +928,6 @@ module ncs_sched (
           end else begin
             leader <= scan_index;
             job_set[scan_index] <= 1'b0;
-            member_set[scan_index] <= 1'b1;
             port_request <= 1'b1;
             port_operation <= PORT_READ;
             port_context <= scan_index;
@@ -986,15 +1006,12 @@ module ncs_sched (
           end else if (!next_valid && !share_done) begin
             scan_select <= SELECT_SHARE;
             state <= ST_SHARE_WAIT;
+          end else if ((|report_set) && !report_full && !report_push_q) begin
+            scan_select <= SELECT_REPORT;
+            state <= ST_REPORT_WAIT;
           end else if (!next_valid && !pss_loaded && !fft_open && !pending_valid && !running_valid
-                       && !tail_valid && !cell_active && !(|cell_set)) begin
-            if (op == OP_DETECT && repetition != last_repetition) begin
-              state <= ST_NEXT;
-            end else begin
-              report_second <= 1'b0;
-              scan_select <= SELECT_MEMBER;
-              state <= ST_REPORT_WAIT;
-            end
+                       && !tail_valid && !cell_active && !(|cell_set) && !(|report_set)) begin
+            state <= ST_NEXT;
           end
         end
 
@@ -1002,6 +1019,8 @@ module ncs_sched (
           if (port_done) begin
             if (measuring) begin
               cell_set[port_context] <= 1'b1;
+            end else begin
+              report_set[port_context] <= 1'b1;
             end
             state <= ST_RUN;
           end
@@ -1009,6 +1028,7 @@ module ncs_sched (
 
         ST_MEASURE_UPDATE: begin
           if (port_done) begin
+            report_set[port_context] <= 1'b1;
             state <= ST_RUN;
           end
         end
@@ -1080,21 +1100,20 @@ module ncs_sched (
               next_context <= port_context;
               next_root <= root;
               next_offset <= align_remainder[11:0] + PSS_TO_SSS;
-              member_set[port_context] <= 1'b1;
               job_set[port_context] <= 1'b0;
             end
             state <= ST_RUN;
           end
         end
 
-        // REPORTS OF THE WINDOW
+        // REPORTS
         ST_REPORT_WAIT: begin
           state <= ST_REPORT_PICK;
         end
 
         ST_REPORT_PICK: begin
           if (!scan_any) begin
-            state <= ST_NEXT;
+            state <= ST_RUN;
           end else begin
             port_request <= 1'b1;
             port_operation <= PORT_READ;
@@ -1114,12 +1133,11 @@ module ncs_sched (
             end
             if (op == OP_DETECT && measuring && !report_second) begin
               report_second <= 1'b1;
-              push_return <= ST_REPORT_PICK;
             end else begin
               report_second <= 1'b0;
-              member_set[port_context] <= 1'b0;
-              push_return <= ST_REPORT_WAIT;
+              report_set[port_context] <= 1'b0;
             end
+            push_return <= ST_RUN;
             state <= ST_PUSH;
           end
         end

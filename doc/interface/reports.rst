@@ -18,10 +18,10 @@ Every result leaves the engine as one 64-bit report word. Bits 63:60 give the ty
      - by a search, after its last candidate found report
    * - 3
      - cell detected
-     - by a detection, for each cell of a capture window once the window is finished
+     - by a detection, for each cell once its result is written, in context order within a capture window
    * - 4
      - cell measured
-     - by a measurement, or by a detection with measurement, once the window is finished
+     - by a measurement, or by a detection with measurement, for each cell once it is measured, right after the cell detected report of a detection
    * - 15
      - job error
      - by a job that cannot run on its context range, which then ends
@@ -256,7 +256,7 @@ Scheduler registers
      - Meaning
    * - 7:0
      - symbols
-     - bit i enables the i-th CRS symbol of a measurement window, counted in time order, and 0 enables all eight
+     - bit i enables the i-th CRS symbol inside the capture window, counted in time order from 0, in a measurement and in a detection with measurement, and 0 enables all
 
 .. list-table:: ``STATUS``
    :header-rows: 1

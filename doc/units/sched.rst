@@ -52,7 +52,11 @@ The CRS symbols of a cell are tried at twelve times, the four symbols (0 and 4 o
 
    s0 + 1920 d + (10, 558, 970, 1518)[j]
 
-and it is measured when that offset lies from 0 to 3,712. Its slot is ns = 2 ((sf + d) mod 10) + (j >= 2) and its symbol l = 4 (j mod 2), where sf is 0 or 5. For a measurement window (o = 834) this gives exactly the eight symbols at 12, 560, 972, 1,520 and the same plus 1,920. ``CFG_MEASURE`` then selects among the eight in time order. A detection with measurement takes every symbol that fits, which is six to eight for a cell that shares a window.
+and it lies inside the window when that offset is from 0 to 3,712. Its slot is ns = 2 ((sf + d) mod 10) + (j >= 2) and its symbol l = 4 (j mod 2), where sf is 0 or 5. For a measurement window (o = 834) this gives exactly the eight symbols at 12, 560, 972, 1,520 and the same plus 1,920. A cell that shares a detection window holds six to eight.
+
+``CFG_MEASURE`` selects the symbols that are measured, by their index among those inside the window, counted in time order from 0. The same mask applies to a measurement and to a detection with measurement. A bit beyond the cell's last symbol selects nothing, and 0 selects all. We write 0x01 for a detection of many cells with measurement, so that each job adds one CRS transform to the FFT and the sweeps stay back to back.
+
+The scan over the twelve times starts at the first one that is not before the window. A cell whose first symbol is selected therefore has it ready two cycles after ``crs_start``, whatever the cell's timing.
 
 Detection
 ~~~~~~~~~
@@ -62,8 +66,8 @@ A detection repeats the following until no found context is left in its range.
 1. Read the leader context (the lowest found context of the range) and align the window.
 2. Arm the capture. Wait for ``cap_done``.
 3. Run the window's jobs. Each job is a PSS transform, an SSS transform and a sweep, and sweeps of one window run back to back.
-4. When all transforms, sweeps, results and measurements of the window are finished, read the contexts of the window in context order and push their reports. A context's cell detected report is followed by its cell measured report.
-5. Move to the next repetition window, or to the next leader.
+4. Push the reports of each context as soon as its result is written, or its measurement when one is asked for. A context's cell detected report is followed by its cell measured report.
+5. When all transforms, sweeps, measurements and reports of the window are finished, move to the next repetition window, or to the next leader.
 
 Repetitions of one candidate finish before another candidate starts. After the last sweep of a job its result (``sss_best_h``, best and second metric) is written to the context with NID = h >> 1 and f = h & 1. When ``CFG_DETECT.measure`` is set, every detected cell is then measured in the last window.
 
@@ -88,7 +92,7 @@ A measurement job runs the same steps with one context a window and no sweeps, a
    * - ``ST_RUN``
      - issues FFT jobs and serves results, cells and shared contexts, and detects the end of the window
    * - ``ST_REPORT_*``
-     - reads the window's contexts and pushes their reports
+     - reads a finished context and pushes its reports
    * - ``ST_NEXT``, ``ST_BOUND``
      - moves to the next window
    * - ``ST_PUSH``
@@ -102,6 +106,30 @@ The FFT runs one transform at a time, in this order for every job: the PSS trans
 With this order the next job's transforms start at most one CRS transform after the previous sweep ends, and they end before the running sweep does at every lane count from 24 to 48 (one CRS symbol, a PSS and an SSS transform fit in every sweep). The scheduler raises ``sss_start`` in the cycle after the first cycle in which ``sss_busy`` is low, and the SSS correlator keeps its lane slot cadence across that gap. Sweeps of one window therefore follow each other every ``ceil(1008 / LANES) * 64`` cycles, and the CRS symbols of the cells fill the FFT in between.
 
 The result of a sweep arrives with ``sss_done`` after the sweep's tail, while the next sweep runs. It is held in a result register and written to the context within a few cycles, long before the next result.
+
+Reports leave during the window, one context at a time in context order, because sweep results and measurements end in that order. A report is started only when the FIFO is not full, so inside a window the scheduler never waits in ``ST_PUSH`` and a full FIFO never holds back a result. The last reports of a window then follow its last sweep by a nearly fixed time, whatever the number of cells, and the full-load run measures the sweep period from the report stream (``sss_symbol_cycles``).
+
+.. list-table:: Full-load run with ``CFG_MEASURE`` = 0x01
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - LANES
+     - 24
+     - 32
+     - 40
+     - 48
+   * - target
+     - 2,688
+     - 2,048
+     - 1,664
+     - 1,344
+   * - ``sss_symbol_cycles``
+     - 2,688
+     - 2,048
+     - 1,664
+     - 1,344
+
+The figure averages over eight sweeps. The time from a cell's last CRS transform to ``crs_done`` depends on the cell by a cycle or so, and the first transform of a window can take two cycles more with the FFT's lane slot phase, so a different choice of cells can move the figure by one cycle.
 
 CRS measurement
 ~~~~~~~~~~~~~~~
@@ -153,4 +181,4 @@ Engine model
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/sched/run.py`` runs the scheduler against timing stand-ins of the other units and compares its reports, its transforms and its CRS symbols with the engine model. The stand-ins check the FFT order, the X buffers, the capture timing and the FIFO, and the run covers a search, shared windows with measurement, three repetitions, two repetitions with measurement, the error cases, a refused command, a measurement with a symbol mask and APB reads during jobs.
+``tests/unit/sched/run.py`` runs the scheduler against timing stand-ins of the other units and compares its reports, its transforms and its CRS symbols with the engine model. The stand-ins check the FFT order, the X buffers, the capture timing and the FIFO, and the run covers a search, shared windows with measurement of masked symbols, three repetitions, two repetitions with measurement of every symbol, the error cases, a refused command, a measurement with a symbol mask and APB reads during jobs.

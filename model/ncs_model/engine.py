@@ -89,6 +89,15 @@ def crs_symbols(offset, subframe):
     return symbols
 
 
+def symbol_mask(setting):
+    """CRS symbols to measure, by their order in the window (0 means all)."""
+    return field(setting, 0, 8) or 0xFF
+
+
+def selected(symbols, mask):
+    return [symbol for index, symbol in enumerate(symbols) if (mask >> index) & 1]
+
+
 def field(word, low, width):
     return (word >> low) & ((1 << width) - 1)
 
@@ -248,6 +257,7 @@ class Engine:
         repetitions = min(field(setting, 0, 5) or 1, 16)
         spacing = field(setting, 5, 2) or 1
         measuring = field(setting, 7, 1)
+        mask = symbol_mask(self.registers["cfg_measure"])
         last_swap = (spacing * (repetitions - 1)) & 1
 
         remaining = list(contexts)
@@ -296,10 +306,10 @@ class Engine:
                 self.contexts[context][3] = best_metric & 0xFFFFFFFF
                 self.contexts[context][4] = second_metric & 0xFFFFFFFF
                 if measuring:
-                    self.measure_cell(context, ring, crs_symbols(offset, 5 * parity))
+                    self.measure_cell(context, ring, selected(crs_symbols(offset, 5 * parity), mask))
                 remaining.remove(context)
 
-            # Reports once the window is finished
+            # Reports in context order
             for (context, offset), (best_h, best_metric, _) in zip(members, results):
                 self.push(report(CELL_DETECTED, context,
                                  (best_h << 44) | (repetitions << 39) | ((best_metric & 0xFFFFFFFF) << 7)))
@@ -332,7 +342,7 @@ class Engine:
         return report(CELL_MEASURED, context, payload)
 
     def measure(self, time, first, contexts):
-        mask = field(self.registers["cfg_measure"], 0, 8) or 0xFF
+        mask = symbol_mask(self.registers["cfg_measure"])
         bound = time
         end = None
         for context in contexts:
@@ -341,8 +351,7 @@ class Engine:
             reference = self.contexts[context][2] & TIME_MASK
             window, elapsed = window_after(reference, bound)
             parity = field(self.contexts[context][2], 24, 1) ^ elapsed
-            symbols = crs_symbols(PSS_OFFSET, 5 * parity)
-            symbols = [symbol for index, symbol in enumerate(symbols) if (mask >> index) & 1]
+            symbols = selected(crs_symbols(PSS_OFFSET, 5 * parity), mask)
             near = end if end is not None else time
             self.set_field(context, 2, 0, 24, (window + PSS_OFFSET) & TIME_MASK)
             self.set_field(context, 2, 24, 1, parity)

@@ -155,9 +155,10 @@ def scenario(engine, stand_ins, samples):
     ]
     add(100, [("cfg_search", 0 | (2 << 3) | (100 << 8)), ("command", command_word(1, 4, 6))])
 
-    # Detection with measurement, two shared windows
+    # Detection with measurement of three symbols, two shared windows. Some
+    # cells hold fewer than eight symbols, so bit 7 finds nothing for them.
     time = after_job()
-    add(time, [("cfg_detect", 1 | (1 << 7)), ("command", command_word(2, 4, 6))])
+    add(time, [("cfg_detect", 1 | (1 << 7)), ("cfg_measure", 0xC1), ("command", command_word(2, 4, 6))])
 
     # Contexts written from APB, then three repetitions 5 ms apart
     time = after_job()
@@ -166,9 +167,10 @@ def scenario(engine, stand_ins, samples):
                (0x800 + 32 * 22 + 0, 1 | (1 << 1)), (0x800 + 32 * 22 + 8, time + 5000)])
     add(time + 100, [("cfg_detect", 3 | (1 << 5)), ("command", command_word(2, 20, 2))])
 
-    # Two repetitions 10 ms apart with measurement
+    # Two repetitions 10 ms apart with measurement of every symbol
     time = after_job()
-    add(time, [("cfg_detect", 2 | (2 << 5) | (1 << 7)), ("command", command_word(2, 22, 1))])
+    add(time, [("cfg_detect", 2 | (2 << 5) | (1 << 7)), ("cfg_measure", 0),
+               ("command", command_word(2, 22, 1))])
 
     # Errors: empty range, unknown operation, nothing to detect
     time = after_job()

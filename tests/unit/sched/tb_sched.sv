@@ -282,12 +282,14 @@ module tb_sched;
   end
 
   // REPORT FIFO STAND-IN
+  // The full flag is a register, as in the FIFO itself. Taken straight from
+  // the queue it would change before the scheduler's gated clock edge.
   logic [63:0] fifo [$];
   logic        ready_phase = 1'b1;
-  assign report_full = (fifo.size() == 8);
   always @(posedge clk) begin
     if (reset) begin
       fifo.delete();
+      report_full <= 1'b0;
     end else begin
       if (fifo.size() > 0 && ready_phase && ($urandom % 4 == 0)) begin
         $fdisplay(report_file, "%016x", fifo[0]);
@@ -297,6 +299,7 @@ module tb_sched;
         if (fifo.size() == 8) fail("push into a full FIFO");
         fifo.push_back(report_word);
       end
+      report_full <= (fifo.size() == 8);
       if ($urandom % 20000 == 0) ready_phase <= !ready_phase;
     end
   end
