@@ -64,8 +64,7 @@ def lane_bench(bench, lanes, folder):
     paths = []
     for path in bench:
         text = path.read_text()
-        if lanes != 32:
-            text = text.replace("ncs_top dut (", f"ncs_top #(.LANES({lanes})) dut (")
+        text = text.replace("ncs_top dut (", f"ncs_top #(.LANES({lanes})) dut (")
         copy = folder / path.name
         copy.write_text(text)
         paths.append(copy)
