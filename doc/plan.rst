@@ -1,0 +1,129 @@
+Neighbor-cell search engine
+===========================
+
+The engine finds and measures LTE neighbor cells for an LTE-M modem. It watches the 1.92 Msps baseband stream, searches it for the three PSS roots, captures two subframes around each candidate, transforms the PSS, SSS and CRS symbols with a 128-point FFT, tests all 1,008 SSS hypotheses in a lane array, measures RSRP and RSRQ of known cells, and reports on a 64-bit stream. It is one flat block, ``ncs_top``, in ASAP7 at 1.064 GHz (940 ps).
+
+The engine idles most of its life, so every unit sits behind its own clock gate and every SRAM is enabled only in a cycle that reads or writes it.
+
+The signal processing follows the references "Cell Search and Uplink Synchronization in LTE" (the PSS and SSS structure and the two-step search) and "Implementation of PSS Detection in LTE" (the centrally symmetric matched filter, decimated metric storage, and one correlator shared by the conjugate roots 29 and 34). The sequences are those of 3GPP TS 36.211, "Physical channels and modulation" (PSS 6.11.1, SSS 6.11.2, CRS 6.10.1, pseudo-random sequences 7.2).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 0.940 ns
+     - 5.0 ns
+     - core, every unit and SRAM
+   * - ``pclk``
+     - ``pclk``
+     - 10.0 ns
+     - 5.0 ns
+     - APB slave only, asynchronous to ``clk``
+
+- Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Derates are 5% early and late, and 10% on the SRAMs, whose Liberty is typical only.
+- ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each port is sampled by two plain flops in its own domain (``ncs_reset_sync``), and the result is a synchronous reset everywhere else, because no scan flop of the library has an asynchronous reset. The internal reset ends two cycles after the port rises, and the port must be held low for at least 4 cycles of a running clock.
+- Every clock gate's enable is ORed with its domain's synchronized reset, so a reset reaches every flop whatever the gates were doing.
+- In ``func`` the scan enable is 0 by case analysis. In ``shift`` both clocks run at 200 MHz and ``scan_en`` is free with the scan port budget, so its buffer tree is timed and the clock passes the gates' test enables.
+- The ``clk`` to ``pclk`` handshake and the two reset ports are the only exceptions: each is bounded by a maximum delay of one ``clk`` period with no hold check.
+
+Data flow
+---------
+
+Normal operation is a search, then detection of the candidates, then measurement of the detected cells. Each is a job started by a write to the command register.
+
+1. The PSS search runs on the live derotated stream for N half-frames of 9,600 samples (N = 1, 2, 4, 8 or 16), keeps the four strongest positions per root, and writes those above a threshold as candidate contexts.
+2. For each candidate the capture writer records two subframes (3,840 samples) in the capture ring, aligned so that the candidate's PSS and SSS symbols and its CRS symbols fall inside.
+3. The FFT transforms the PSS symbol and stores the channel estimate, then transforms the SSS symbol and stores the equalized vector in one of two X buffers.
+4. The lane array tests all 1,008 hypotheses against X, ``LANES`` at a time, in passes of 64 cycles, and sums the metrics over repetitions in the SSS metric SRAMs.
+5. The CRS unit measures RSRP, RSSI and RSRQ of a detected cell on its CRS symbols.
+
+The unit sections below give each unit's arithmetic and timing exactly, since the reference model in ``model/ncs_model`` follows them bit for bit.
+
+.. include:: units/capture.rst
+
+.. include:: units/pss.rst
+
+.. include:: units/fft.rst
+
+.. include:: units/sss.rst
+
+.. include:: units/crs.rst
+
+.. include:: units/sched.rst
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Organization
+   * - ``u_capture.g_ring[0..3].u_ring``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - four samples a word, bank = word address bits 9:8
+   * - ``u_pss.u_metric``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - word p = {root 34, root 29, root 25}, 13 bits each
+   * - ``u_sss.g_metric[0..3].u_metric``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - hypothesis h in bank h mod 4 at address h / 4
+   * - ``u_sched.u_context``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - one candidate a word
+   * - ``u_fft.u_work``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - array A, channel estimate H, X buffers 0 and 1
+
+All are single-port. Each sits behind a wrapper whose only enable is an access request, and the wrapper asserts in every simulation that no enable comes without an access. ``fakeram7_128x64`` and ``fakeram7_64x256`` ship no behavioural model, so ours is in ``macros/``. The eleven macros cover 12,327 um2.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 3:2, height to width, at 54% utilization, where utilization counts standard cells, taps and macros over the core. The PSS metric SRAM is 166.6 um tall, so only a portrait core (about 237 um high) takes every SRAM in its native orientation. With ``A`` the standard-cell and tap area, the core area is ``(A + 12,327) / 0.54`` and the core width is the square root of two thirds of it. The final outline is set at RTL freeze from the synthesized area.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The clock enters at the middle of the east edge, so the farthest sink is about 280 um of Manhattan wire away. The budget of 350 ps at SS covers the trunk buffers on M5 to M7, the level-1 gate near the root, a branch buffer, and the level-2 gate near the sinks. The lane flops are behind exactly two gate levels for this reason.
+
+Power
+~~~~~
+
+The standard-cell power of ``idle`` must be at most 15% of ``full_load`` and that of ``measure`` at most 45%, at SS from the routed netlist. We budget 10% for ``idle`` (leakage, the clock trunk above the level-1 gates, the synchronizers and the per-sample capture clock) and 40% for ``measure``. The lanes carry more than half of full-load power, which is what makes ``measure`` small.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drop must be at most 3% per rail at 1.25 times full-load power, which is 2.4% (15.1 mV at 0.63 V) at full-load power. Each enabled SRAM counts 3 mW, so the SRAM rows set the drop. Supply comes from one 50 um bump array with VDD and VSS alternating, so the nearest bumps of one supply are 70.7 um apart. The bump origin is chosen so that a bump of each supply lies over the SSS metric row and over the capture row (see the integration notes).
+
+Test
+----
+
+Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after global placement, in 15 chains on ``clk`` and one on ``pclk``, each under 1,000 flops. No chain crosses a clock domain or ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable, and ``scan_en`` has its own buffer tree.
+
+Timing is flat, since the block has no hardened partition, so no timing across a hierarchy is needed.
+
+Known weaknesses
+----------------
+
+- The winning lag of each PSS position is taken from the last half-frame alone. For a weak cell that fades in that half-frame the stored lag can be up to 6 samples off, and the CRS measurement of that cell then loses power.
