@@ -1,0 +1,2 @@
+read_db $::env(NCS_ODB)
+write_verilog $::env(NCS_NETLIST)
