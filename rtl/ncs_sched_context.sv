@@ -186,10 +186,17 @@ module ncs_sched_context (
   end
 
   // MERGE OF FIELDS
+  // The APB word is written through constant part-selects. A variable
+  // part-select on the left becomes a shift with a negative offset in a Yosys
+  // netlist, and Verilator reads that offset as zero.
   always_comb begin
     merged = data;
     if (serving_apb) begin
-      merged[32 * apb_addr[2:0] +: 32] = apb_wdata;
+      for (int word = 0; word < 8; word++) begin
+        if (apb_addr[2:0] == 3'(word)) begin
+          merged[32 * word +: 32] = apb_wdata;
+        end
+      end
     end else begin
       case (operation)
         OP_SEARCH: begin
@@ -257,11 +264,16 @@ module ncs_sched_context (
   end
 
   // STATE SHADOW
+  // Constant part-selects, as in the merge
   always_ff @(posedge clk) begin
     if (reset) begin
       states <= '0;
     end else if (memory_write) begin
-      states[2 * memory_addr +: 2] <= data[0] ? data[2:1] : 2'd0;
+      for (int index = 0; index < 64; index++) begin
+        if (memory_addr == 6'(index)) begin
+          states[2 * index +: 2] <= data[0] ? data[2:1] : 2'd0;
+        end
+      end
     end
   end
 
