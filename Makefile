@@ -22,9 +22,9 @@ model-test:
 unit-tests:
 	@set -e; for test in tests/unit/*/run.py; do echo "== $$test"; $(PYTHON) $$test; done
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench
 
 # PLACED LAYOUT
 place-checks: $(FLOW_BUILD)/placed.def

@@ -105,7 +105,7 @@
   },
   "goal": {
     "figure": "bench_sss_symbol_cycles",
-    "claimed": 2048
+    "claimed": 2688
   },
   "lineage": {
     "kind": "own",

@@ -327,11 +327,12 @@ def case_search16(settings):
 
 
 def case_detect(settings):
-    # Two cells with two repetitions 5 ms apart, the first SSS of NID 0 in
+    # Two cells with two repetitions 5 ms apart, the first SSS of NID 293 in
     # subframe 5, then NID 499 again with two repetitions 10 ms apart. Each
-    # window starts as early as its bound allows.
+    # window starts as early as its bound allows. NID 293 in subframe 5 is
+    # hypothesis 587, which falls on lane 11, a lane of odd f.
     first_window = 200 + WINDOW_LEAD
-    first = Cell(nid=0, timing=frame_start(first_window, 5), amplitude=2500, seed=21)
+    first = Cell(nid=293, timing=frame_start(first_window, 5), amplitude=2500, seed=21)
     second_window = first_window + HALF_FRAME + WINDOW_SAMPLES + WINDOW_GAP + WINDOW_LEAD
     second = Cell(nid=499, timing=frame_start(second_window), amplitude=2500, phase=1.0, seed=22)
     first_end = second_window + HALF_FRAME + WINDOW_SAMPLES
@@ -356,7 +357,7 @@ def case_detect(settings):
     case.write(CFG_DETECT, cfg_detect(2, 2))
     case.write(COMMAND, command(OP_DETECT, 2, 1))
     case.reports_all(last)
-    case.read(CONTEXT + 4, (0 << 14) | (1 << 23) | (2 << 24), 0x1FFFF << 14)
+    case.read(CONTEXT + 4, (293 << 14) | (1 << 23) | (2 << 24), 0x1FFFF << 14)
     case.read(CONTEXT + 32 + 4, (499 << 14) | (2 << 24), 0x1FFFF << 14)
     case.read(CONTEXT + 64 + 4, (499 << 14) | (2 << 24), 0x1FFFF << 14)
     case.end()
@@ -608,9 +609,11 @@ def full_load_cells(first_window, second_window):
     """Three cells that share a first window and eleven that share a second one.
 
     Cells are two symbols apart, so that their symbols line up within the
-    cyclic prefix and one cell's PSS never falls on another's SSS.
+    cyclic prefix and one cell's PSS never falls on another's SSS. With f = 0
+    the NIDs put the winning hypotheses on lanes 4, 8, 10, 12, 14, 16, 18, 20
+    and 22.
     """
-    nids = (7, 100, 203, 305, 410, 11, 160, 258, 362, 467, 50, 143, 299, 380)
+    nids = (7, 100, 203, 305, 410, 11, 166, 249, 362, 467, 50, 143, 299, 380)
     cells = []
     for index, nid in enumerate(nids):
         if index < 3:
@@ -623,6 +626,9 @@ def full_load_cells(first_window, second_window):
     return cells
 
 
+FULL_LOAD_FIRST = 40
+
+
 def case_full_load(settings):
     first = 100 + WINDOW_LEAD
     second = first + WINDOW_SAMPLES + WINDOW_GAP + WINDOW_LEAD
@@ -630,12 +636,16 @@ def case_full_load(settings):
     scene = Scenario(samples=LOOP, cells=cells, noise=200, subframe_phase=0, seed=19)
     case = Case("full_load", scene, watchdog_us=1500)
     prologue(case)
+
+    # Contexts 41 to 54 hold the cells and context 40 of the range stays free,
+    # so that the scans pass the byte boundaries at 40 and 48 of the context
+    # vector and a free context sits among the writes of found ones.
     for index, cell in enumerate(cells):
-        case.write_context(index, found_context(cell))
+        case.write_context(FULL_LOAD_FIRST + 1 + index, found_context(cell))
     case.write(CFG_DETECT, cfg_detect(1, 1, measure=True))
     case.write(CFG_MEASURE, 0x01)
     case.stream(100)
-    case.write(COMMAND, command(OP_DETECT, 0, len(cells)))
+    case.write(COMMAND, command(OP_DETECT, FULL_LOAD_FIRST, len(cells) + 1))
 
     # The cycles from the end of the second window to its last report, less
     # the same for the first window, are those of the extra SSS symbols, with
