@@ -54,3 +54,27 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(NCS_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(NCS_ROOT)/flow/place_repair.tcl
 export NCS_CORE_CHAINS = 15
+
+# TIMING CORNERS AND MARGINS
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs
+# have a typical view only, which stands in at both. Setup repair aims at
+# zero slack: a margin of 20 ps cost 31% more cell leakage at SS, which idle
+# power cannot spare (r05).
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# LVT buffers only. The clock nets get their routing rule after the tree is
+# built. NCS_CTS_TOOL_ARGS holds the options of the layout tool's own, such
+# as the skew bound, and is set with the tools.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L $(NCS_CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(NCS_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL = $(NCS_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(NCS_ROOT)/flow/final_layers.tcl

@@ -1,4 +1,4 @@
-# LAYOUT FLOW THROUGH PLACEMENT
+# LAYOUT FLOW
 
 NCS_ROOT ?= $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
@@ -25,7 +25,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(NCS_DONT_USE)" \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/synth.v
@@ -41,16 +41,54 @@ $(FLOW_BUILD)/synth.v: $(addprefix $(NCS_ROOT)/,$(DESIGN_RTL)) $(FUNC_SDC) $(NCS
 # FLOORPLAN
 floorplan: $(FLOW_BUILD)/floorplan.def
 
-$(FLOW_BUILD)/floorplan.def: $(FLOW_BUILD)/synth.v $(wildcard $(NCS_ROOT)/flow/*.tcl) $(NCS_ROOT)/flow/config.mk
+FLOORPLAN_SCRIPTS := $(addprefix $(NCS_ROOT)/flow/,scan_enable.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
+
+$(FLOW_BUILD)/floorplan.def: $(FLOW_BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(NCS_ROOT)/flow/config.mk
 	$(ORFS_MAKE) do-floorplan > $(FLOW_BUILD)/floorplan.log 2>&1 || (tail -40 $(FLOW_BUILD)/floorplan.log; exit 1)
 	NCS_ODB=$(ORFS_RESULTS)/2_floorplan.odb NCS_DEF=$@ $(OPENROAD_EXE) -exit $(NCS_ROOT)/flow/write_def.tcl > /dev/null
 
 # PLACEMENT
 place: $(FLOW_BUILD)/placed.def
 
-$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def
+$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def $(NCS_ROOT)/flow/scan_stitch.tcl $(NCS_ROOT)/flow/place_repair.tcl
 	$(ORFS_MAKE) do-place > $(FLOW_BUILD)/place.log 2>&1 || (tail -40 $(FLOW_BUILD)/place.log; exit 1)
 	NCS_ODB=$(ORFS_RESULTS)/3_place.odb NCS_DEF=$@ $(OPENROAD_EXE) -exit $(NCS_ROOT)/flow/write_def.tcl > /dev/null
+
+# CLOCK TREE
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+$(ORFS_RESULTS)/4_cts.odb: $(FLOW_BUILD)/placed.def $(NCS_ROOT)/flow/cts_setup.tcl $(NCS_ROOT)/flow/cts_repair.tcl
+	$(ORFS_MAKE) do-cts > $(FLOW_BUILD)/cts.log 2>&1 || (tail -40 $(FLOW_BUILD)/cts.log; exit 1)
+
+# ROUTING
+# Global routing with repair, detailed routing with antenna repair, filler cells.
+route: $(ORFS_RESULTS)/5_route.odb
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
+	$(ORFS_MAKE) do-route > $(FLOW_BUILD)/route.log 2>&1 || (tail -40 $(FLOW_BUILD)/route.log; exit 1)
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# The GDS is merged by KLayout from the final DEF. The SRAMs have no layout
+# in the platform, so they stay empty cells that the sign-off reads as black boxes.
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.def: $(ORFS_RESULTS)/5_route.odb $(NCS_ROOT)/flow/final_layers.tcl
+	$(ORFS_MAKE) do-finish > $(FLOW_BUILD)/final.log 2>&1 || (tail -40 $(FLOW_BUILD)/final.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def
+	$(ORFS_MAKE) do-gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -40 $(FLOW_BUILD)/gds.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# ROUTED PICTURE
+.PHONY: route-picture
+route-picture: $(FLOW_BUILD)/routed.png
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def
+	NCS_DEF=$< NCS_PICTURE=$@ NCS_RESOLUTION=0.6 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	openroad -exit $(NCS_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
 
 # LANE COUNT
 # Cell counts of the netlist at every lane count that the plan allows.

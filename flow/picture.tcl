@@ -23,4 +23,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.25 $::env(NCS_PICTURE)
+# Microns per pixel. Routed layouts are drawn coarser to keep the file small.
+set resolution 0.25
+if {[info exists ::env(NCS_RESOLUTION)]} {
+  set resolution $::env(NCS_RESOLUTION)
+}
+save_image -resolution $resolution $::env(NCS_PICTURE)

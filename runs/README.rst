@@ -1,13 +1,22 @@
 Runs
 ====
 
-Each run goes from synthesis through placement with ``make place``, and
+Runs p01 to p05 go from synthesis through placement with ``make place``, and
 placed timing is read with ``make place-timing``: the slow corner (SS, 0.63 V,
 100 C), estimated wires, ideal clocks, scan flops, clock gates, 5% derates
 (10% on the SRAMs) and 28 ps of setup uncertainty, in the functional mode.
-Hold is on ideal clocks, before the tree. No run has reached routing yet, so
-no DRC count exists. Area is the core, and the fill of the core by standard
-cells, taps and SRAMs after placement.
+Hold is on ideal clocks, before the tree. For these runs the overflow is that
+of global placement, and area is the core and its fill by standard cells, taps
+and SRAMs after placement.
+
+Runs from r01 on go to a routed GDS with ``make final``. Their setup slack is
+the functional mode at SS and their hold slack the functional mode at FF, as
+sign-off reads them on its own extraction, where sign-off was run. Otherwise
+the figure rests on the flow's parasitics, read in its final report or in one
+openroad session per corner, and is marked (flow). Overflow is that of the
+last global route in tracks, the DRC count is the router's, and area is the
+core with the fill of the final report (cells, taps and SRAMs, without filler
+cells).
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +93,60 @@ cells, taps and SRAMs after placement.
      - 0.099
      - not run
      - 41,381 um2, 56.9%
+   * - r01
+     - 65,991 cells, 24 lanes
+     - routed, GDS
+     - +22.0
+     - 0
+     - +5.8
+     - not recorded
+     - 0
+     - 41,381 um2, 58%
+   * - r02
+     - 65,484 cells, 24 lanes
+     - routed, GDS
+     - +16.5 (flow)
+     - 0 (flow)
+     - not read
+     - 0
+     - 0
+     - 41,296 um2, 58%
+   * - r03
+     - 65,484 cells, 24 lanes
+     - routed, GDS
+     - +10.5 (flow)
+     - 0 (flow)
+     - not read
+     - 1 track
+     - 0
+     - 41,296 um2, 58%
+   * - r04
+     - 65,484 cells, 24 lanes
+     - routed, GDS
+     - +15.5
+     - 0
+     - +6.2
+     - 1 track
+     - 0
+     - 41,296 um2, 58%
+   * - r05
+     - 65,484 cells, 24 lanes
+     - routed, GDS
+     - +38.6 (flow)
+     - 0 (flow)
+     - +8.1 (flow)
+     - 3 tracks
+     - 0
+     - 41,296 um2, 59%
+   * - r06
+     - 65,484 cells, 24 lanes
+     - routed, GDS
+     - +15.5
+     - 0
+     - +6.2
+     - 1 track
+     - 0
+     - 41,296 um2, 58%
 
 Records:
 
@@ -95,6 +158,19 @@ Records:
 - ``p04_first_placed.rst``: setup repair after placement, and the placed
   design as it goes to the clock tree.
 - ``p05_sram_grid.rst``: SRAM straps that ended half on a supply pin.
+- ``r01_first_route.rst``: the first clock tree, routing and GDS, and a
+  ``scan_out`` left unknown after reset.
+- ``r02_chain_ends.rst``: chains end on flops known from reset on, ``scan_en``
+  gets a tree of its own, and the clock rule doubles spacing alone.
+- ``r03_crossing_ends.rst``: crossing flops kept off the chain ends, and tree
+  buffers named like their nets.
+- ``r04_routed.rst``: the routed design with its clock tree and sign-off
+  figures, against r01.
+- ``r05_setup_margin.rst``: a setup margin of 20 ps for every repair, not
+  kept for its leakage.
+
+r06 rebuilt ``build/flow`` with the settings of r04 after r05, and is the
+database that ``signoff/ncs.toml`` reads.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers
