@@ -15,6 +15,11 @@ export YOSYS_EXE ?= $(shell command -v yosys)
 # times some paths from constant registers up to 40 ps later than OpenSTA.
 STA_EXE ?= openroad
 
+# LAYOUT TOOL OPTIONS
+# The tree builder trades skew for slack unless a bound is given. 50 ps leaves
+# room for routing under the 80 ps limit.
+export NCS_CTS_TOOL_ARGS = -max_skew 50
+
 # SYNTHESIS
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
