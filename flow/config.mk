@@ -32,8 +32,8 @@ export POST_SYNTH_TCL = $(NCS_ROOT)/flow/scan_enable.tcl
 export NCS_UTILIZATION = 54
 export NCS_ASPECT = 1.5
 export NCS_CORE_MARGIN = 1.08
-# Core width and height in um, once the outline is frozen at RTL freeze
-export NCS_FROZEN_CORE ?=
+# Core width and height in um, frozen at RTL freeze (54% of the synthesized netlist)
+export NCS_FROZEN_CORE ?= 165.888 248.940
 export PRE_FLOORPLAN_TCL = $(NCS_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(NCS_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(NCS_ROOT)/flow/scan_swap.tcl

@@ -383,3 +383,7 @@ set root [lindex [drive_groups $block $db [list $trunks] A BUFx12f_ASAP7_75t_R r
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 $root setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin]}]
 puts "NCS scan: scan_en tree of [llength $repeaters] repeaters replaced by a root, [llength $trunks] trunk, [llength $branches] branch and [llength $leaves] leaf buffers for [llength $sinks] pins"
+
+# The new buffers join the supply nets, since the grid's connections were
+# made before they existed.
+global_connect
