@@ -12,5 +12,8 @@ $(POWER_BUILD)/files.f: $(POWER_NETLIST)
 	mkdir -p $(POWER_BUILD)
 	python3 $(NCS_ROOT)/scripts/four_state.py --netlist $< --build $(POWER_BUILD) --list $@
 
+# The measure workload is the bench run measure_load.
+POWER_RUN_measure := measure_load
+
 $(POWER_BUILD)/%.saif: $(POWER_BUILD)/files.f $(NCS_ROOT)/tb/ncs_tb.sv
-	cd $(NCS_ROOT) && tools/activity.sh $* $< $@
+	cd $(NCS_ROOT) && tools/activity.sh $* $< $@ $(or $(POWER_RUN_$*),$*)

@@ -13,6 +13,13 @@ if [ "${SIM_GATES:-0}" = 1 ]; then
   options+=(-nospecify)
 fi
 
+# Activity runs start the design from random register values, as the
+# sign-off's gate-level runs do, because a four-state start leaves the
+# gated-clock latches unknown until the reset has reached them.
+if [ -n "${SIM_TWO_STATE:-}" ]; then
+  options+=(--two-state=random:"$SIM_TWO_STATE" --two-state-module ncs_top)
+fi
+
 # ACTIVITY WINDOW
 # SIM_SAIF_FROM and SIM_SAIF_TO are in ns. A run with SIM_SAIF_TO stops there.
 if [ -n "${SIM_SAIF:-}" ]; then
