@@ -40,3 +40,18 @@ test-layout: $(FLOW_BUILD)/placed.def
 
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff/early
+
+# SIGN-OFF
+# The whole sign-off on the routed layout, then the project's own checks of
+# the targets that it does not measure, then the README's figures against
+# both. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff/ncs
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-clock check-vt check-gating check-four-state check-scan check-power \
+	  CHECK_NETLIST=$(FLOW_BUILD)/final.v FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v > $(BUILD)/signoff/checks.log 2>&1 || status=1; \
+	grep "^FIGURE\|: PASS\|: FAIL" $(BUILD)/signoff/checks.log; \
+	$(PYTHON) scripts/compare_figures.py README.md --report $(SIGNOFF_OUT)/report.json --logs $(BUILD)/signoff/checks.log || status=1; \
+	exit $$status
