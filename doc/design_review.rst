@@ -16,77 +16,77 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - A flop behind a closed clock gate misses the synchronous reset, so a report FIFO that starts from random pointers sends garbage reports after reset, and an ``irq`` flop that starts at 1 stays at 1.
      - Every gate enable is ORed with its domain's synchronized reset, at every level.
-     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``). Gate-level runs from random starts in sign-off (gatesim), not yet run.
+     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``): passes. Gate-level runs from random starts (sign-off gatesim): not run, listed in ``signoff/pending``.
    * - DR-02
      - high
      - At one sample in 16 cycles the delay line shifts while an evaluation still reads it, so the metric mixes lags.
      - ``fe_valid`` at most once in 40 cycles. One evaluation per shift, finished within 80 cycles.
-     - Assertions in ``ncs_capture`` (sample spacing) and ``ncs_pss`` (no evaluation spans a shift), active in every run. Bench run ``search`` at the 40-cycle spacing.
+     - Assertions in ``ncs_capture`` (sample spacing) and ``ncs_pss`` (no evaluation spans a shift), active in every run. Bench run ``search`` at the 40-cycle spacing: passes.
    * - DR-03
      - high
      - Evaluating one lag in four loses a cell 2 or 6 samples off the eight-sample grid in every half-frame.
      - Every decimated lag is evaluated and the largest of the four is kept with its lag.
-     - Bench run ``search`` with cells at all eight sample offsets.
+     - Bench run ``search`` with cells at all eight sample offsets: all found.
    * - DR-04
      - high
      - Metrics of 13 bits summed over 16 half-frames overflow, so a strong cell wraps below a weak one.
      - N is 1, 2, 4, 8 or 16, each half-frame metric is shifted right by log2 N, and the sum saturates.
-     - Bench runs ``search`` (N = 1) and ``search16`` (N = 16, full-scale cell).
+     - Bench runs ``search`` (N = 1) and ``search16`` (N = 16, full-scale cell, sums saturate at 8,176): pass.
    * - DR-05
      - high
      - In the last, partly filled pass, lanes with h of 1008 or more write wrapped addresses and enter the maximum as duplicates.
      - Each lane carries a valid flag. Invalid lanes make no metric access and never enter the maximum.
-     - ``tests/run_lanes.py`` (detection at LANES 24, 32, 40 and 48) and the SSS unit test.
+     - ``tests/run_lanes.py`` (detection at LANES 24, 32, 40 and 48) and the SSS unit test: pass.
    * - DR-06
      - high
      - Repetitions 5 ms apart see m0 and m1 swapped, so the half-frame position is a coin toss.
      - A repetition an odd number of half-frames after the first loads its lanes with m0 and m1 swapped.
-     - Bench run ``detect`` (repetitions 5 ms and 10 ms apart).
+     - Bench run ``detect`` (repetitions 5 ms apart from subframe 5, and 10 ms apart): passes.
    * - DR-07
      - high
      - A radix-4 CRS transform does not fit beside the SSS transforms at 48 lanes, and a CRS load inside an SSS job overwrites its data.
      - Radix-8 stages. A CRS transform runs only between one job's SSS transform and the next job's PSS load.
-     - Bench run ``full_load`` (``sss_symbol_cycles`` with CRS interleaved) and the array ownership assertion in ``ncs_fft``.
+     - Bench run ``full_load``: 2,688 cycles a symbol at 24 lanes with one CRS symbol in each sweep, which is ceil(1008/24) x 64. The array ownership assertion in ``ncs_fft`` holds in every run.
    * - DR-08
      - high
      - Ungated flops, a capture writer clocked while armed and LVT leakage put idle power at 25 to 32% of full load.
      - Only synchronizers and gate-enable registers run ungated. Capture is clocked once per sample. RVT is the base threshold voltage.
-     - Power-share script on the routed netlist for ``idle``, ``measure`` and ``full_load``, and the gated-flop script. Not yet run (no routed design).
+     - Gated-flop script: 99.9% of flops behind gates. Power-share script on the routed netlist: see ``runs/r07_port_buffers.rst``.
    * - DR-09
      - high
      - With the clock pin in a corner and three gate levels, insertion delay at the far lane corner reaches 365 to 430 ps.
      - Lanes behind two levels, clock pin at the middle of the east edge, large LVT clock gates and buffers, clock nets on M5 to M7.
-     - Insertion and skew script at SS on the routed design. Not yet run.
+     - Insertion and skew script at SS on the routed design (r06): 298.8 ps latest sink, 32.9 ps skew.
    * - DR-10
      - medium
      - The SRAM rows carry about three times the current density at which 1.3% drop was seen, so 3.5 to 4% drop is expected against 3%.
      - M5 macro grids at 2.16 um pitch over every SRAM, and a bump array placed so that bumps sit over the SSS metric row and the capture row.
-     - Sign-off IR with the bumps as power sources. Not yet run.
+     - Sign-off IR with the bump array as power sources (r06): 2.17% against 2.4% at full load.
    * - DR-11
      - medium
      - A 16x16 multiply with its adder in one stage takes about 950 ps at SS.
      - Every 16x16 multiply takes two pipeline stages.
-     - Placed timing at SS (``runs/``).
+     - Placed timing at SS: +22.4 ps (p04); routed, sign-off setup slack +41.9 ps at SS (r06).
    * - DR-12
      - medium
      - Reset ports are unconstrained endpoints, shift paths are untimed with ``scan_en`` held at 1, and ``scan_out`` has no budget in ``func``.
      - Bounded, commented exceptions for ``rst_n`` and ``presetn``, ``scan_en`` free in ``shift``, scan ports at 40% of the period in both modes.
-     - Early sign-off in CI in both modes.
+     - Early sign-off in CI in both modes: passes.
    * - R2-1
      - high
      - A 4-cycle core reset during an APB transfer is missed by the ``pclk`` synchronizer, and each side then waits for the other, so the APB bus hangs.
      - A core-reset flag that is held until the APB side has synchronized and acknowledged it. On seeing it the APB side ends the open transfer with ``apb_pslverr``.
-     - APB unit test (short core reset during a transfer) and bench run ``core_reset``.
+     - APB unit test (a short reset swept over a write) and bench run ``core_reset``: pass.
    * - R2-2
      - high
      - The SSS metric SRAMs hold one candidate's sums, so interleaved repetitions of two candidates mix their sums.
      - The scheduler finishes every repetition of one candidate before it starts another. Only single-repetition jobs share a capture.
-     - Bench run ``detect`` with two candidates and two repetitions.
+     - Bench run ``detect`` with two candidates of two repetitions each: passes.
    * - R2-3
      - medium
      - Two offset 50 um bump grids model twice the bumps that a 50 um pitch allows.
      - One 50 um array with VDD and VSS alternating is modelled, and the grid and bump origin are designed for it (integration notes).
-     - Sign-off IR with those bump positions as sources. Not yet run.
+     - Sign-off IR with the checkerboard as sources (r06): 2.17% against 2.4%.
    * - R2-4
      - medium
      - The winning lag of a weak, fading cell is taken from the last half-frame alone and can be 6 samples off, which costs RSRP.

@@ -99,12 +99,14 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The outline is a rectangle of 3:2, height to width, at 54% utilization, where utilization counts standard cells, taps and macros over the core. The PSS metric SRAM is 166.6 um tall, so only a portrait core (about 237 um high) takes every SRAM in its native orientation. With ``A`` the standard-cell and tap area, the core area is ``(A + 12,327) / 0.54`` and the core width is the square root of two thirds of it. The final outline is set at RTL freeze from the synthesized area.
+The outline is a rectangle of 3:2, height to width, at 54% utilization, where utilization counts standard cells, taps and macros over the core. The PSS metric SRAM is 166.6 um tall, so only a portrait core takes every SRAM in its native orientation. With ``A`` the standard-cell and tap area, the core area is ``(A + 12,327) / 0.54`` and the core width is the square root of two thirds of it.
+
+At RTL freeze the synthesized netlist has 9,739 um2 of standard cells at placement and about 7,400 taps, which with the SRAMs gives a core of 165.888 x 248.940 um (41,296 um2, 3072 sites by 922 rows) and a die of 168.048 x 251.100 um (42,197 um2) with a 1.08 um margin. Scan flops, repair buffers and the clock tree bring the final fill to 58.7%.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The clock enters at the middle of the east edge, so the farthest sink is about 280 um of Manhattan wire away. The budget of 350 ps at SS covers the trunk buffers on M5 to M7, the level-1 gate near the root, a branch buffer, and the level-2 gate near the sinks. The lane flops are behind exactly two gate levels for this reason.
+The clock enters at the middle of the east edge, so the farthest sink is about 280 um of Manhattan wire away. The budget of 350 ps at SS covers the trunk buffers on M5 to M7, the level-1 gate near the root, a branch buffer, and the level-2 gate near the sinks. The lane flops are behind exactly two gate levels for this reason. Clock nets are routed with double spacing at the least width, because the width table of M5 to M7 has no step at twice the least width (M5 goes from 0.024 to 0.12 um).
 
 Power
 ~~~~~
@@ -122,6 +124,11 @@ Test
 Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after global placement, in 15 chains on ``clk`` and one on ``pclk``, each under 1,000 flops. No chain crosses a clock domain or ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable, and ``scan_en`` has its own buffer tree.
 
 Timing is flat, since the block has no hardened partition, so no timing across a hierarchy is needed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``796d08d``, the last change to ``rtl/``, and the outline is frozen with it (``NCS_FROZEN_CORE`` in ``flow/config.mk``). A later RTL change needs a reason from a report, a review or a failing test.
 
 Known weaknesses
 ----------------
