@@ -147,6 +147,24 @@ cells).
      - 1 track
      - 0
      - 41,296 um2, 58%
+   * - r07
+     - 65,484 cells, 24 lanes
+     - routed, GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 41,296 um2
+   * - r08
+     - 65,484 cells, 24 lanes
+     - routed, GDS, whole sign-off
+     - +16.4
+     - 0
+     - +8.7
+     - 1 track
+     - 0
+     - 41,296 um2, 58.7%
 
 Records:
 
@@ -168,9 +186,13 @@ Records:
   figures, against r01.
 - ``r05_setup_margin.rst``: a setup margin of 20 ps for every repair, not
   kept for its leakage.
+- ``r08_signoff.rst``: the whole sign-off of r06, the port buffer and supply
+  fixes of r07 and r08, the whole sign-off of r08, and the power shares.
 
-r06 rebuilt ``build/flow`` with the settings of r04 after r05, and is the
-database that ``signoff/ncs.toml`` reads.
+r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
+port buffers and r08 the supply connection of the ``scan_en`` tree and the
+frozen outline; r08 is the database of the whole sign-off and of
+``runs/signoff.csv``.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers

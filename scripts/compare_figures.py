@@ -38,7 +38,12 @@ for line in open(args.readme):
         continue
     number = re.search(r"[-+]?\d[\d,]*\.?\d*", cells[2])
     if number:
-        claimed[cells[-1].strip("`")] = float(number[0].replace(",", ""))
+        name = cells[-1].strip("`")
+        value = float(number[0].replace(",", ""))
+        # Slacks are given in ps in the table and in ns by the sign-off run.
+        if name.endswith("_ns") and re.search(r"\bps\b", cells[2]):
+            value /= 1000.0
+        claimed[name] = value
 if not claimed:
     sys.exit("compare_figures: the README's table names no figure")
 
