@@ -55,7 +55,7 @@ Results
      - 2.10%
    * - Power at full load, SRAMs included (mW)
      - 68.4
-     - R08_POWER
+     - 68.1
    * - Clock insertion and skew at SS (ps), own check
      - 298.8, 32.9
      - 294.4, 29.5
@@ -95,6 +95,17 @@ so the FFT's power alone comes near the full-load figure. The 24 lanes carry
 too little of full-load power (the groups of sequential, combinational and
 clock power are 6.0, 3.5 and 3.3 mW at full load against 5.2, 3.3 and
 2.3 mW in ``measure``).
+
+The whole sign-off of r08 (every check but ``gatesim``, with ``--record``,
+so ``runs/signoff.csv`` holds its figures) ended:
+
+.. code-block:: text
+
+   PASS lock placement size structure grid design lvs crossings equiv electrical
+        parasitics slack corners coverage bench power routing ir exceptions
+        constrained clocks sdc macros rtl drc mutants
+   OPEN goals (bench_sss_symbol_cycles 2688, at most 2048, listed)
+   SIGNOFF PARTIAL ncs (not signed off): 26 passed; open: goals; not run: gatesim, frozen
 
 What was not run: the gate-level bench runs of sign-off (``gatesim``), whose
 eleven runs from four starts on two netlists would take several hours at the
