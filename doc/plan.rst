@@ -130,6 +130,18 @@ RTL freeze
 
 The RTL is frozen at commit ``796d08d``, the last change to ``rtl/``, and the outline is frozen with it (``NCS_FROZEN_CORE`` in ``flow/config.mk``). A later RTL change needs a reason from a report, a review or a failing test.
 
+Changes after freeze, each with the report that asked for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The scheduler's level-1 gate stays shut while a job waits for its capture window, and ``cap_done`` opens it (``rtl/ncs_sched.sv``).
+     - Power-share report on r06: ``idle`` at 26.0% of ``full_load`` against 15%. The scheduler's clock ran in every cycle of the wait.
+   * - ``LANES`` is 32 (``rtl/ncs_top.sv``).
+     - Sign-off goals report on r08: ``bench_sss_symbol_cycles`` 2,688 against the specification's 2,048. Every lane count from 24 to 48 synthesizes above 48,000 cells, and 32 lanes cost about 2,000 cells more than 24.
+
 Known weaknesses
 ----------------
 

@@ -137,6 +137,7 @@ module ncs_sched (
   logic gclk;
   logic gate_enable;
   logic pulses;
+  logic capture_wait;
   logic port_active;
   logic align_busy;
 
@@ -360,7 +361,10 @@ module ncs_sched (
   // LEVEL-1 CLOCK GATE
   assign pulses = cap_arm_q | search_start_q | fft_start_q | sss_start_q | crs_start_q | crs_symbol_q
                 | crs_finish_q | report_push_q | (|events_q);
-  assign gate_enable = reset | cmd_valid | ctx_req | job_active | port_active | align_busy | pulses
+  // The gate stays shut while a job only waits for its capture window, and
+  // cap_done opens it again. Idle power is spent in this state.
+  assign capture_wait = (state == ST_CAPTURE);
+  assign gate_enable = reset | cmd_valid | ctx_req | (job_active & !capture_wait) | port_active | align_busy | pulses
                      | cap_done | search_done | fft_done | sss_done | crs_done;
 
   ncs_clock_gate u_gate (
