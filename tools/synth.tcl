@@ -28,10 +28,12 @@ foreach macro $::env(SYNTH_MACROS) {
 # CELLS
 # Flops are RVT plain D flops that have a scan twin (SDFH), so DFFHQx4, the
 # low-side flops, latches and the scan flops themselves stay out until scan
-# insertion. The tiny xp cells are barred as in the layout flow.
+# insertion. The tiny xp cells are barred as in the layout flow. Of the clock
+# gates only the LVT ICGx2 stays free, for the gates that synthesis infers.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_ASAP7* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
+  DFFHQx4_ASAP7* DFFL* DFFASRHQN* DHL* DLL* SDF*
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL ICGx1_* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL
 }
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_port
@@ -53,6 +55,12 @@ if {$::env(SYNTH_LANES) ne ""} {
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# CLOCK GATES
+# Every enable shared by four register bits or more gets a clock gate in
+# place of its hold multiplexers. The gate's test enable is tied low here and
+# joined to scan_en when the flops are swapped for scan flops.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
 
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
