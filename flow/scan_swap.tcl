@@ -29,3 +29,21 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "NCS scan: $swapped flops swapped for scan flops"
+
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the test enable of the clock gates that it infers low. Scan
+# shift needs every gate open, so each such pin is moved to scan_en.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "NCS scan: $opened clock gates joined to scan_en"
