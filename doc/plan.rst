@@ -139,8 +139,8 @@ Changes after freeze, each with the report that asked for it:
      - Reason
    * - The scheduler's level-1 gate stays shut while a job waits for its capture window, and ``cap_done`` opens it (``rtl/ncs_sched.sv``).
      - Power-share report on r06: ``idle`` at 26.0% of ``full_load`` against 15%. The scheduler's clock ran in every cycle of the wait.
-   * - ``LANES`` is 32 (``rtl/ncs_top.sv``).
-     - Sign-off goals report on r08: ``bench_sss_symbol_cycles`` 2,688 against the specification's 2,048. Every lane count from 24 to 48 synthesizes above 48,000 cells, and 32 lanes cost about 2,000 cells more than 24.
+
+``LANES`` stays at 24. At 32 lanes, which would meet the specification's 2,048 cycles a symbol, the netlist has 15,654 flops on ``clk``, so each of the 15 core scan chains would hold 1,044 flops against the limit of 1,000 (run r09).
 
 Known weaknesses
 ----------------

@@ -1,6 +1,6 @@
 // Neighbor-cell search and measurement engine.
 module ncs_top #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   // CORE CLOCK AND RESET
   input  logic        clk,
