@@ -77,4 +77,4 @@ export POST_CTS_TCL = $(NCS_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # FINISH
-export PRE_FINAL_REPORT_TCL = $(NCS_ROOT)/flow/final_layers.tcl
+export PRE_FINAL_REPORT_TCL = $(NCS_ROOT)/flow/final_setup.tcl

@@ -72,7 +72,7 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
 # in the platform, so they stay empty cells that the sign-off reads as black boxes.
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.def: $(ORFS_RESULTS)/5_route.odb $(NCS_ROOT)/flow/final_layers.tcl
+$(FLOW_BUILD)/final.def: $(ORFS_RESULTS)/5_route.odb $(addprefix $(NCS_ROOT)/flow/,final_setup.tcl final_layers.tcl leakage_recovery.tcl)
 	$(ORFS_MAKE) do-finish > $(FLOW_BUILD)/final.log 2>&1 || (tail -40 $(FLOW_BUILD)/final.log; exit 1)
 	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
 	cp $(ORFS_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef

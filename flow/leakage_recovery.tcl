@@ -1,0 +1,83 @@
+# LEAKAGE RECOVERY
+# Leakage at SS is most of the idle power, and an SLVT or LVT cell leaks many
+# times more than its RVT twin. Every Vt flavor has the same footprint, so a
+# logic cell with setup slack to spare takes its RVT twin without new wires.
+# Cells go in batches, most slack first, and a batch that brings the worst
+# setup slack below the floor is taken back. Clock cells stay as built.
+set recovery_floor [expr {[info exists ::env(NCS_RECOVERY_FLOOR)] ? $::env(NCS_RECOVERY_FLOOR) : 10}]
+set recovery_batch 200
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set start_slack [sta::worst_slack -max]
+set floor [expr {min($start_slack, $recovery_floor)}]
+
+proc output_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  return $slack
+}
+
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor]} {
+    continue
+  }
+  if {[$inst isDoNotTouch] || [string match ICG* $master] || [string match {*DECAP*} $master]} {
+    continue
+  }
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {$clock_cell} {
+    continue
+  }
+  set slack [output_slack $inst]
+  if {$slack > $floor} {
+    lappend candidates [list $slack $inst ${base}R]
+  }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+
+# A batch that fails is split in halves, down to single cells.
+proc try_batch {entries floor} {
+  set undo {}
+  foreach entry $entries {
+    lassign $entry slack inst twin
+    set name [$inst getName]
+    lappend undo [list $name [[$inst getMaster] getName]]
+    replace_cell $name $twin
+  }
+  if {[sta::worst_slack -max] >= $floor} {
+    incr ::recovery_swapped [llength $entries]
+    return
+  }
+  foreach entry $undo {
+    replace_cell {*}$entry
+  }
+  if {[llength $entries] == 1} {
+    incr ::recovery_kept
+    return
+  }
+  set half [expr {[llength $entries] / 2}]
+  try_batch [lrange $entries 0 [expr {$half - 1}]] $floor
+  try_batch [lrange $entries $half end] $floor
+}
+
+set ::recovery_swapped 0
+set ::recovery_kept 0
+for {set first 0} {$first < [llength $candidates]} {incr first $recovery_batch} {
+  try_batch [lrange $candidates $first [expr {$first + $recovery_batch - 1}]] $floor
+}
+puts "NCS leakage: $::recovery_swapped of [llength $candidates] cells took their RVT twin, $::recovery_kept kept their flavor; worst setup slack [format %.1f [sta::worst_slack -max]] ps from [format %.1f $start_slack] ps"
