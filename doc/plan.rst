@@ -106,12 +106,14 @@ At RTL freeze the synthesized netlist has 9,739 um2 of standard cells at placeme
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The clock enters at the middle of the east edge, so the farthest sink is about 280 um of Manhattan wire away. The budget of 350 ps at SS covers the trunk buffers on M5 to M7, the level-1 gate near the root, a branch buffer, and the level-2 gate near the sinks. The lane flops are behind exactly two gate levels for this reason. Clock nets are routed with double spacing at the least width, because the width table of M5 to M7 has no step at twice the least width (M5 goes from 0.024 to 0.12 um).
+The clock enters at the middle of the east edge, so the farthest sink is about 280 um of Manhattan wire away. The budget of 350 ps at SS covers the trunk buffers on M5 to M7, the level-1 gate near the root, a branch buffer, the level-2 gate near the sinks, and the small gate that synthesis puts in front of each register group with a shared enable. Of the 3,427 lane flops, 398 sit behind one gate level, 2,546 behind two and 483 behind three (r10). Clock nets are routed with double spacing at the least width, because the width table of M5 to M7 has no step at twice the least width (M5 goes from 0.024 to 0.12 um).
 
 Power
 ~~~~~
 
 The standard-cell power of ``idle`` must be at most 15% of ``full_load`` and that of ``measure`` at most 45%, at SS from the routed netlist. We budget 10% for ``idle`` (leakage, the clock trunk above the level-1 gates, the synchronizers and the per-sample capture clock) and 40% for ``measure``. The lanes carry more than half of full-load power, which is what makes ``measure`` small.
+
+Synthesis turns every enable that four or more register bits share into a clock gate (about 500 gates), so a register group is clocked only in the cycles that load it. After routing, logic cells with setup slack to spare take their RVT twin, which has the same footprint, to cut leakage at SS (``flow/leakage_recovery.tcl``).
 
 Static IR drop
 ~~~~~~~~~~~~~~

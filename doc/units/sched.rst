@@ -171,7 +171,7 @@ Every memory input comes from a register of ``ncs_sched_context``, and the read 
 Reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset ends the job at once, clears every pulse and the result registers, and clears the contexts as above. The level-1 gate of the scheduler opens for the reset, a command, a context request, a running job, the context port, the alignment divider, every pulse flop and every result pulse of another unit. When no job runs and no access is open the whole unit is stopped.
+A core reset ends the job at once, clears every pulse and the result registers, and clears the contexts as above. The level-1 gate of the scheduler opens for the reset, a command, a context request, a running job, the context port, the alignment divider, every pulse flop and every result pulse of another unit. While a job only waits for its capture window the gate stays shut, and ``cap_done`` opens it again. When no job runs and no access is open the whole unit is stopped.
 
 Engine model
 ~~~~~~~~~~~~
