@@ -43,7 +43,7 @@ The make targets come from ``scripts/checks.mk``. Their inputs default to files 
 Clock gating and SLVT share
 ---------------------------
 
-``gated_flops.py`` reads the flat netlist and follows the clock pin of every flop back to a clock port. The trace passes through buffers, inverters and clock gates and counts the gates on the way. A flop is gated when at least one gate lies between it and ``clk`` or ``pclk``. Any other cell on a clock path, an undriven clock net or a clock from another port stops the check, since the share would then be a guess. For information it also lists the flops under ``u_sss`` by the number of gate levels above them, because the lane flops must sit behind exactly two.
+``gated_flops.py`` reads the flat netlist and follows the clock pin of every flop back to a clock port. The trace passes through buffers, inverters and clock gates and counts the gates on the way. A flop is gated when at least one gate lies between it and ``clk`` or ``pclk``. Any other cell on a clock path, an undriven clock net or a clock from another port stops the check, since the share would then be a guess. For information it also lists the flops under ``u_sss`` by the number of gate levels above them, because the lane flops may sit behind two or three gate levels under the insertion limit.
 
 ``vt_share.py`` counts the standard cells of the same netlist by flavor. Tap, fill and decap cells carry no logic and are left out, and so are the SRAM macros.
 

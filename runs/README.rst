@@ -165,6 +165,24 @@ cells).
      - 1 track
      - 0
      - 41,296 um2, 58.7%
+   * - r09
+     - 61,317 cells, 32 lanes, inferred clock gates
+     - routed, GDS; scan shift failed
+     - +15.4
+     - 0
+     - +0.6
+     - not recorded
+     - 0
+     - 41,296 um2, 58% after the tree
+   * - r10
+     - 58,791 cells, 24 lanes, inferred clock gates
+     - routed, GDS, leakage recovery, whole sign-off
+     - +7.5
+     - 0
+     - +4.3
+     - 1 track
+     - 0
+     - 41,296 um2, 57%
 
 Records:
 
@@ -188,11 +206,15 @@ Records:
   kept for its leakage.
 - ``r08_signoff.rst``: the whole sign-off of r06, the port buffer and supply
   fixes of r07 and r08, the whole sign-off of r08, and the power shares.
+- ``r09_lanes32.rst``: 32 lanes meet the throughput goal but overfill the
+  core scan chains; clock gates inferred in synthesis.
+- ``r10_power.rst``: inferred clock gates, the scheduler's wait and leakage
+  recovery bring ``idle`` to 8.2%; ``measure`` stays at 79.4%.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
-frozen outline; r08 is the database of the whole sign-off and of
-``runs/signoff.csv``.
+frozen outline; r08 was the database of the first recorded whole sign-off. r10 is the
+database of the current whole sign-off and of ``runs/signoff.csv``.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers
