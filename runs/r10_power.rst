@@ -26,7 +26,7 @@ Results
 
 The recovery moved 18,336 of 23,035 SLVT and LVT logic cells to RVT, with the
 flow's worst setup slack unchanged at +4.9 ps. The synthesized netlist has
-58,780 cells, 4,140 fewer than r08's (the hold multiplexers went).
+58,780 cells by sign-off's count, 6,693 fewer than r08's, because the hold multiplexers of the gated registers went.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,27 @@ flow's worst setup slack unchanged at +4.9 ps. The synthesized netlist has
    * - Router violations
      - 0
      - 0
+
+Whole sign-off
+--------------
+
+The whole sign-off ran on r10 with ``--record`` (``build/signoff/ncs``), the
+gate-level bench runs included:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1843 s
+   PASS  drc          3 of 3 items passed, 3892 s
+   PASS  mutants      2 of 2 items passed, 4679 s
+   PASS  gatesim      22 of 22 items passed, 5155 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN ncs (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop is 2.11% on VDD (13.3 mV, at the FFT memory) and 1.74% on VSS
+(at an SSS metric SRAM) against 2.4%, with 65.6 mW at full load, SRAMs
+included. Every bench run passes on the synthesized and the final netlist from
+three random starts and from all ones. The open goal is the throughput of 24
+lanes, listed in ``signoff/pending``.
 
 Power by unit on r10 (standard cells and clock tree, mW, ``scripts/power.tcl``
 per instance, grouped by the instance names of the final netlist):

@@ -6,16 +6,16 @@ ncs,bench_idle_start_ns,6601
 ncs,bench_measure_end_ns,154700
 ncs,bench_measure_start_ns,151413
 ncs,bench_sss_symbol_cycles,2688
-ncs,cell_area_um2,11381.5
+ncs,cell_area_um2,11176.2
 ncs,core_area_um2,41296.2
 ncs,die_area_um2,42196.9
-ncs,excepted_endpoints,516
+ncs,excepted_endpoints,526
 ncs,exceptions,7
-ncs,hold_slack_ns,0.008719
+ncs,hold_slack_ns,0.004252
 ncs,max_delays_ns,5.94
 ncs,period_ns,0.94
-ncs,power_mw,68.138
-ncs,setup_slack_ns,0.016426
-ncs,synth_cells,65473
-ncs,timed_endpoints,76985
-ncs,wire_length_um,449314
+ncs,power_mw,65.5642
+ncs,setup_slack_ns,0.007482
+ncs,synth_cells,58780
+ncs,timed_endpoints,78446
+ncs,wire_length_um,440786

@@ -1,10 +1,10 @@
 # Kiskadee-NCS: neighbor-cell search and measurement engine
 
-`ncs_top` is the neighbor-cell search and measurement engine of an LTE-M modem. It searches the 1.92 Msps baseband stream for the three PSS roots, detects the cell identity of each candidate from its SSS with a 24-lane correlator array, measures RSRP, RSSI and RSRQ on the CRS, and reports on a 64-bit valid/ready stream with an interrupt. It is one flat block in ASAP7 at 1.064 GHz (940 ps) with eleven SRAMs, full scan in 16 chains, and two levels of clock gating for a low idle power.
+`ncs_top` is the neighbor-cell search and measurement engine of an LTE-M modem. It searches the 1.92 Msps baseband stream for the three PSS roots, detects the cell identity of each candidate from its SSS with a 24-lane correlator array, measures RSRP, RSSI and RSRQ on the CRS, and reports on a 64-bit valid/ready stream with an interrupt. It is one flat block in ASAP7 at 1.064 GHz (940 ps) with eleven SRAMs, full scan in 16 chains, and up to three levels of clock gating for a low idle power: two levels in the RTL, and one gate from synthesis for every register group with a shared enable.
 
 ![Routed layout](runs/ncs_routed.png)
 
-The block is **not signed off**. The whole sign-off has run on the routed layout, and what it and the project's own checks miss is listed in `signoff/pending` and below. RTL freeze is declared at commit `796d08d` (see `doc/plan.rst`).
+The block is **not signed off**. The whole sign-off has run on the routed layout, and what it and the project's own checks miss is listed in `signoff/pending` and below. RTL freeze is declared at commit `796d08d` (see `doc/plan.rst`), and the one RTL change since then has the power report that asked for it.
 
 ## Targets and results
 
@@ -12,25 +12,27 @@ Figures come from the runs named in the last column but one; `runs/README.rst` h
 
 | Target | Limit | Result | Run | Figure |
 |---|---|---|---|---|
-| Setup slack at SS, both modes, with OCV | >= 0 | +16.4 ps | sign-off on r08 | `setup_slack_ns` |
-| Hold slack at FF, both modes | >= 0 | +8.7 ps | sign-off on r08 | `hold_slack_ns` |
-| Clock insertion delay at SS, every register and SRAM | 350 ps | 294.4 ps | `scripts/clock_insertion.tcl` on r08 | `clock_insertion_ps` |
-| Clock skew at SS | 80 ps | 29.5 ps | `scripts/clock_insertion.tcl` on r08 | `clock_skew_ps` |
-| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 2.10 % (VDD), 1.77 % (VSS) | sign-off on r08 | `ir_drop_pct` |
-| Idle standard-cell power, share of full load | 15% | 26.0 %, missed | `scripts/power_share.py` on r06 | `idle_power_pct` |
-| Measure standard-cell power, share of full load | 45% | 84.6 %, missed | `scripts/power_share.py` on r06 | `measure_power_pct` |
-| SLVT share of cells | 35% | 7.3 % | `scripts/vt_share.py` on r08 | `slvt_cell_pct` |
-| Flops behind clock gates | at least 90% | 99.9 % | `scripts/gated_flops.py` on r08 | `gated_flop_pct` |
-| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54 % (58.7% after repair and the tree) | flow outline, r08 | |
-| Outline | 3:2, height to width | core 165.89 x 248.94 um, die 168.05 x 251.10 um | r08 | |
-| Synthesized cells | nearest 48,000 by `LANES` (24 to 48) | 65,473 at 24 lanes, the smallest allowed | sign-off on r08 | `synth_cells` |
+| Setup slack at SS, both modes, with OCV | >= 0 | +7.5 ps | sign-off on r10 | `setup_slack_ns` |
+| Hold slack at FF, both modes | >= 0 | +4.3 ps | sign-off on r10 | `hold_slack_ns` |
+| Clock insertion delay at SS, every register and SRAM | 350 ps | 302.6 ps | `scripts/clock_insertion.tcl` on r10 | `clock_insertion_ps` |
+| Clock skew at SS | 80 ps | 29.2 ps | `scripts/clock_insertion.tcl` on r10 | `clock_skew_ps` |
+| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 2.11 % (VDD), 1.74 % (VSS) | sign-off on r10 | `ir_drop_pct` |
+| Idle standard-cell power, share of full load | 15% | 8.2 % (0.84 of 10.20 mW) | `scripts/power_share.py` on r10 | `idle_power_pct` |
+| Measure standard-cell power, share of full load | 45% | 79.4 % (8.10 of 10.20 mW), missed | `scripts/power_share.py` on r10 | `measure_power_pct` |
+| SLVT share of cells | 35% | 3.9 % | `scripts/vt_share.py` on the r10 final netlist | `slvt_cell_pct` |
+| Flops behind clock gates | at least 90% | 99.9 % | `scripts/gated_flops.py` on r10 | `gated_flop_pct` |
+| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54 % (57% on r10 after repair and the tree) | flow outline, r10 | |
+| Outline | 3:2, height to width | core 165.89 x 248.94 um, die 168.05 x 251.10 um | r10 | |
+| Synthesized cells | nearest 48,000 by `LANES` (24 to 48) | 58,780 at 24 lanes, the smallest lane count that the scan chains allow | sign-off on r10 | `synth_cells` |
 | SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,688 cycles | bench `full_load` | `bench_sss_symbol_cycles` |
-| Router violations, DRC, LVS | none | none, pass, pass | sign-off on r08 | |
+| Router violations, DRC, LVS | none | none, pass, pass | sign-off on r10 | |
+| Gate-level bench runs, synthesized and final netlist, four starts | all pass | 88 of 88 | sign-off on r10 | |
 
 ## Open items
 
-- The locked goal on `bench_sss_symbol_cycles` is 2,048, the figure for 32 lanes. At the 24 lanes that the cell count calls for the design gives 2,688, which is the plan's own throughput rule for 24 lanes.
-- The gate-level bench runs of sign-off (`gatesim`) have not been run: 11 runs from four starts on two netlists would take several hours at the gate-level simulation speed seen here.
+- The standard-cell power of `measure` is 79.4% of `full_load` against 45% (r10). The FFT transforms the CRS symbols back to back in the measure window, while at full load it is busy 58% of the time and the 24 lanes draw only a third of the power. Three attempts missed it (`runs/r10_power.rst`), and the item stays in `signoff/pending`.
+- The locked goal on `bench_sss_symbol_cycles` is 2,048, the figure for 32 lanes. At 24 lanes the design gives 2,688, which is the plan's own throughput rule. At 32 lanes the 15 core scan chains would hold 1,044 flops each against the limit of 1,000 (`runs/r09_lanes32.rst`).
+- The bench runs take about 125 s together against the aim of 40 s; `search16` alone needs 153,600 samples.
 - The SRAMs have typical timing views only, so every path through them and the SRAM power are estimates.
 - The winning lag of a PSS position comes from the last half-frame alone (`doc/plan.rst`, known weaknesses).
 
