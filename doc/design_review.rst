@@ -51,7 +51,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - Ungated flops, a capture writer clocked while armed and LVT leakage put idle power at 25 to 32% of full load.
      - Only synchronizers and gate-enable registers run ungated. Capture is clocked once per sample. RVT is the base threshold voltage.
-     - Gated-flop script: 99.9% of flops behind gates. Power-share script on the routed netlist (r06): idle 26.0% and measure 84.6% of full load, both missed and listed in ``signoff/pending`` (``runs/r08_signoff.rst``).
+     - Gated-flop script: 99.9% of flops behind gates. Power-share script on the routed netlist: idle 26.0% and measure 84.6% of full load on r06; on r10, with a clock gate on every shared enable, the scheduler shut while it waits for capture and leakage recovery, idle 8.2% (met) and measure 79.4% (missed, listed in ``signoff/pending``, ``runs/r10_power.rst``).
    * - DR-09
      - high
      - With the clock pin in a corner and three gate levels, insertion delay at the far lane corner reaches 365 to 430 ps.
