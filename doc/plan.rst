@@ -142,6 +142,8 @@ Changes after freeze, each with the report that asked for it:
    * - The scheduler's level-1 gate stays shut while a job waits for its capture window, and ``cap_done`` opens it (``rtl/ncs_sched.sv``).
      - Power-share report on r06: ``idle`` at 26.0% of ``full_load`` against 15%. The scheduler's clock ran in every cycle of the wait.
 
+The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze. The layout check in CI holds the core to the frozen size and reports that share.
+
 ``LANES`` stays at 24. At 32 lanes, which would meet the specification's 2,048 cycles a symbol, the netlist has 15,654 flops on ``clk``, so each of the 15 core scan chains would hold 1,044 flops against the limit of 1,000 (run r09).
 
 Known weaknesses

@@ -14,6 +14,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 PLACED_UTILIZATION_LIMIT = 70.0
+FROZEN_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 HALO = 2.0
@@ -146,6 +147,9 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def note(self, name, detail):
+        print("%-12s note  %s" % (name, detail))
+
 
 def core_box(design):
     xs = [row[0] for row in design.rows] + [row[2] for row in design.rows]
@@ -153,7 +157,7 @@ def core_box(design):
     return min(xs), min(ys), max(xs), max(ys) + 0.27
 
 
-def check_outline(design, sizes, synthesized, report):
+def check_outline(design, sizes, synthesized, frozen, report):
     west, south, east, north = core_box(design)
     width, height = east - west, north - south
     aspect = height / width
@@ -170,10 +174,19 @@ def check_outline(design, sizes, synthesized, report):
             cell_area += width_um * height_um
     core_area = (east - west) * (north - south)
     placed = 100.0 * (cell_area + tap_area + macro_area) / core_area
+    # Once the outline is frozen, the core must be exactly the frozen one, and
+    # the share that the synthesized netlist fills is only reported, since
+    # later changes move it.
+    if frozen is not None:
+        report.check("outline", abs(width - frozen[0]) <= FROZEN_TOLERANCE and abs(height - frozen[1]) <= FROZEN_TOLERANCE,
+                     "core %.3f x %.3f um, frozen at %.3f x %.3f um" % (width, height, frozen[0], frozen[1]))
     if synthesized is not None:
         planned = 100.0 * (synthesized + tap_area + macro_area) / core_area
-        report.check("utilization", abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     "%.1f%% of the core from the synthesized cells, taps and macros" % planned)
+        detail = "%.1f%% of the core from the synthesized cells, taps and macros" % planned
+        if frozen is not None:
+            report.note("utilization", detail + " (the outline was sized at %.0f%% at freeze)" % UTILIZATION)
+        else:
+            report.check("utilization", abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
     report.check("utilization", placed <= PLACED_UTILIZATION_LIMIT,
                  "%.1f%% of the core in the layout (at most %.0f%%)" % (placed, PLACED_UTILIZATION_LIMIT))
     return west, south, east, north
@@ -360,12 +373,17 @@ def check_chains(design, report):
                      (": " + problems[0]) if problems else ""))
 
 
-def check_layers(design, config, report):
+def read_settings(config):
     settings = {}
     for line in open(config):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def check_layers(design, config, report):
+    settings = read_settings(config)
     top = settings.get("MAX_ROUTING_LAYER")
     report.check("layers", top == "M7", "signal routing up to %s" % top)
     signal_above = design.routed_layers & POWER_ONLY_LAYERS
@@ -390,7 +408,9 @@ def main():
     core = core_box(design) if design.rows else tuple(design.die)
     boxes = []
     if "outline" in wanted:
-        core = check_outline(design, sizes, synthesized, report)
+        frozen = read_settings(arguments.config).get("NCS_FROZEN_CORE")
+        frozen = tuple(float(size) for size in frozen.split()) if frozen else None
+        core = check_outline(design, sizes, synthesized, frozen, report)
     if wanted & {"macros", "keep-out", "pins"}:
         boxes = check_macros(design, sizes, core, report) if "macros" in wanted else [
             (name, (place[0], place[1], place[0] + sizes[master][0], place[1] + sizes[master][1]))

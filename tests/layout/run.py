@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The layout check passes pins on their own edges and fails one on the wrong edge."""
+"""The layout check passes pins on their own edges and the frozen core, and fails a pin on the wrong edge and another core."""
 
 import os
 import subprocess
@@ -9,15 +9,17 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CHECK = os.path.join(ROOT, "scripts", "check_layout.py")
 CASES = os.path.join(ROOT, "tests", "cases", "layout")
 
-# case: expected exit code
+# (case, checks): expected exit code
 EXPECTED = {
-    "pins_on_their_edges.def": 0,
-    "pin_on_wrong_edge.def": 1,
+    ("pins_on_their_edges.def", "pins"): 0,
+    ("pin_on_wrong_edge.def", "pins"): 1,
+    ("frozen_core.def", "outline"): 0,
+    ("pins_on_their_edges.def", "outline"): 1,
 }
 
 passed = failed = 0
-for case, code in EXPECTED.items():
-    result = subprocess.run([sys.executable, CHECK, os.path.join(CASES, case), "--only", "pins"],
+for (case, checks), code in EXPECTED.items():
+    result = subprocess.run([sys.executable, CHECK, os.path.join(CASES, case), "--only", checks],
                             capture_output=True, text=True)
     if result.returncode == code:
         passed += 1

@@ -21,7 +21,7 @@ Figures come from the runs named in the last column but one; `runs/README.rst` h
 | Measure standard-cell power, share of full load | 45% | 79.4 % (8.10 of 10.20 mW), missed | `scripts/power_share.py` on r10 | `measure_power_pct` |
 | SLVT share of cells | 35% | 3.9 % | `scripts/vt_share.py` on the r10 final netlist | `slvt_cell_pct` |
 | Flops behind clock gates | at least 90% | 99.9 % | `scripts/gated_flops.py` on r10 | `gated_flop_pct` |
-| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54 % (57% on r10 after repair and the tree) | flow outline, r10 | |
+| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54 % at freeze; the r10 netlist fills 52.4% of the frozen core, 57% after repair and the tree | flow outline, r10 | |
 | Outline | 3:2, height to width | core 165.89 x 248.94 um, die 168.05 x 251.10 um | r10 | |
 | Synthesized cells | nearest 48,000 by `LANES` (24 to 48) | 58,780 at 24 lanes, the smallest lane count that the scan chains allow | sign-off on r10 | `synth_cells` |
 | SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,688 cycles | bench `full_load` | `bench_sss_symbol_cycles` |
