@@ -7,7 +7,11 @@
 set recovery_floor [expr {[info exists ::env(NCS_RECOVERY_FLOOR)] ? $::env(NCS_RECOVERY_FLOOR) : 10}]
 set recovery_batch 200
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# The timer reads the extracted wires back from a SPEF of its own.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set recovery_spef $::env(RESULTS_DIR)/6_recovery.spef
+write_spef $recovery_spef
+read_spef $recovery_spef
 set start_slack [sta::worst_slack -max]
 set floor [expr {min($start_slack, $recovery_floor)}]
 
