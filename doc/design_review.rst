@@ -56,17 +56,17 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - With the clock pin in a corner and three gate levels, insertion delay at the far lane corner reaches 365 to 430 ps.
      - Lanes behind two levels, clock pin at the middle of the east edge, large LVT clock gates and buffers, clock nets on M5 to M7.
-     - Insertion and skew script at SS on the routed design (r06): 298.8 ps latest sink, 32.9 ps skew.
+     - Insertion and skew script at SS on the routed design (r10): 302.6 ps latest sink, 29.2 ps skew.
    * - DR-10
      - medium
      - The SRAM rows carry about three times the current density at which 1.3% drop was seen, so 3.5 to 4% drop is expected against 3%.
      - M5 macro grids at 2.16 um pitch over every SRAM, and a bump array placed so that bumps sit over the SSS metric row and the capture row.
-     - Sign-off IR with the bump array as power sources (r06): 2.17% against 2.4% at full load.
+     - Sign-off IR with the bump array as power sources (r10): 2.11% against 2.4% at full load.
    * - DR-11
      - medium
      - A 16x16 multiply with its adder in one stage takes about 950 ps at SS.
      - Every 16x16 multiply takes two pipeline stages.
-     - Placed timing at SS: +22.4 ps (p04); routed, sign-off setup slack +41.9 ps at SS (r06).
+     - Placed timing at SS: +22.4 ps (p04); routed, sign-off setup slack +7.5 ps at SS (r10).
    * - DR-12
      - medium
      - Reset ports are unconstrained endpoints, shift paths are untimed with ``scan_en`` held at 1, and ``scan_out`` has no budget in ``func``.
@@ -86,7 +86,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - medium
      - Two offset 50 um bump grids model twice the bumps that a 50 um pitch allows.
      - One 50 um array with VDD and VSS alternating is modelled, and the grid and bump origin are designed for it (integration notes).
-     - Sign-off IR with the checkerboard as sources (r06): 2.17% against 2.4%.
+     - Sign-off IR with the checkerboard as sources (r10): 2.11% (VDD) and 1.74% (VSS) against 2.4%.
    * - R2-4
      - medium
      - The winning lag of a weak, fading cell is taken from the last half-frame alone and can be 6 samples off, which costs RSRP.
