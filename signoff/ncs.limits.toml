@@ -83,4 +83,10 @@ load_ff = 10
 # THROUGHPUT
 [[goal]]
 figure = "bench_sss_symbol_cycles"
-max = 2048                       # ceil(1008 / 32) passes of 64 cycles
+max = 2688                       # ceil(1008 / 24) passes of 64 cycles at LANES = 24
+
+# OUTLINE AT RTL FREEZE
+# Die of 168.048 x 251.100 um, 3:2, from 54% utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 42197
