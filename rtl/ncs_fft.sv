@@ -274,20 +274,25 @@ module ncs_fft (
     end
   end
 
+  // Each tag stage loads only behind a valid read, so idle tags stay still.
   always_ff @(posedge unit_clock) begin
-    tag_save[0] <= straddle && !second;
-    tag_header[0] <= read_header;
-    tag_select[0] <= sample_phase;
-    tag_index[0] <= (stage == STAGE_LAST) ? point : {4'd0, input_index};
-    tag_subtract[0] <= point_bin[6];
-    tag_completes[0] <= read_completes;
+    if (ring_go || read_go) begin
+      tag_save[0] <= straddle && !second;
+      tag_header[0] <= read_header;
+      tag_select[0] <= sample_phase;
+      tag_index[0] <= (stage == STAGE_LAST) ? point : {4'd0, input_index};
+      tag_subtract[0] <= point_bin[6];
+      tag_completes[0] <= read_completes;
+    end
     for (int i = 1; i < 4; i++) begin
-      tag_save[i] <= tag_save[i - 1];
-      tag_header[i] <= tag_header[i - 1];
-      tag_select[i] <= tag_select[i - 1];
-      tag_index[i] <= tag_index[i - 1];
-      tag_subtract[i] <= tag_subtract[i - 1];
-      tag_completes[i] <= tag_completes[i - 1];
+      if (tag_valid[i - 1]) begin
+        tag_save[i] <= tag_save[i - 1];
+        tag_header[i] <= tag_header[i - 1];
+        tag_select[i] <= tag_select[i - 1];
+        tag_index[i] <= tag_index[i - 1];
+        tag_subtract[i] <= tag_subtract[i - 1];
+        tag_completes[i] <= tag_completes[i - 1];
+      end
     end
   end
 
@@ -573,11 +578,15 @@ module ncs_fft (
   logic signed [15:0] next_b0_i;
   logic signed [15:0] next_b0_q;
 
+  logic operand_load;
+
+  assign operand_load = drain_go || (last_valid && kind != KIND_CRS);
+
   always_ff @(posedge unit_clock) begin
     if (reset) begin
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= drain_go || (last_valid && kind != KIND_CRS);
+      operand_valid <= operand_load;
     end
   end
 
@@ -599,28 +608,31 @@ module ncs_fft (
     end
   end
 
-  // Operands load in every datapath cycle, and the valid flag says when they count.
+  // Operands load only when they count, so the multipliers see no toggles in
+  // the cycles between drained words and between last-stage points.
   always_ff @(posedge datapath_clock) begin
-    operand_last <= !drain_go;
-    operand_completes <= tag_completes[2];
-    operand_point <= tag_index[2];
-    operand_address <= middle ? {drain_pair, drain_index} : {drain_index, drain_pair};
-    a0_i <= next_a0_i;
-    a0_q <= next_a0_q;
-    b0_i <= next_b0_i;
-    b0_q <= next_b0_q;
-    a0_i_copy <= next_a0_i;
-    a0_q_copy <= next_a0_q;
-    b0_i_copy <= next_b0_i;
-    b0_q_copy <= next_b0_q;
-    a1_i <= bank1_i;
-    a1_q <= bank1_q;
-    b1_i <= twiddle1_cos;
-    b1_q <= twiddle1_sin;
-    a1_i_copy <= bank1_i;
-    a1_q_copy <= bank1_q;
-    b1_i_copy <= twiddle1_cos;
-    b1_q_copy <= twiddle1_sin;
+    if (operand_load) begin
+      operand_last <= !drain_go;
+      operand_completes <= tag_completes[2];
+      operand_point <= tag_index[2];
+      operand_address <= middle ? {drain_pair, drain_index} : {drain_index, drain_pair};
+      a0_i <= next_a0_i;
+      a0_q <= next_a0_q;
+      b0_i <= next_b0_i;
+      b0_q <= next_b0_q;
+      a0_i_copy <= next_a0_i;
+      a0_q_copy <= next_a0_q;
+      b0_i_copy <= next_b0_i;
+      b0_q_copy <= next_b0_q;
+      a1_i <= bank1_i;
+      a1_q <= bank1_q;
+      b1_i <= twiddle1_cos;
+      b1_q <= twiddle1_sin;
+      a1_i_copy <= bank1_i;
+      a1_q_copy <= bank1_q;
+      b1_i_copy <= twiddle1_cos;
+      b1_q_copy <= twiddle1_sin;
+    end
   end
 
   // MULTIPLIERS
@@ -636,6 +648,7 @@ module ncs_fft (
 
   ncs_fft_multiplier u_multiplier0 (
     .clk         (datapath_clock),
+    .enable      (operand_valid),
     .a_i         (a0_i),
     .a_i_copy    (a0_i_copy),
     .a_q         (a0_q),
@@ -651,6 +664,7 @@ module ncs_fft (
 
   ncs_fft_multiplier u_multiplier1 (
     .clk         (datapath_clock),
+    .enable      (operand_valid),
     .a_i         (a1_i),
     .a_i_copy    (a1_i_copy),
     .a_q         (a1_q),
@@ -673,10 +687,12 @@ module ncs_fft (
   end
 
   always_ff @(posedge datapath_clock) begin
-    multiplied_last <= operand_last;
-    multiplied_completes <= operand_completes;
-    multiplied_point <= operand_point;
-    multiplied_address <= operand_address;
+    if (operand_valid) begin
+      multiplied_last <= operand_last;
+      multiplied_completes <= operand_completes;
+      multiplied_point <= operand_point;
+      multiplied_address <= operand_address;
+    end
   end
 
   // LAST STAGE RESULTS
@@ -700,10 +716,12 @@ module ncs_fft (
   end
 
   always_ff @(posedge datapath_clock) begin
-    result_completes <= multiplied_completes;
-    result_point <= multiplied_point;
-    result_i <= product0_i;
-    result_q <= product0_q;
+    if (multiplied_valid && multiplied_last) begin
+      result_completes <= multiplied_completes;
+      result_point <= multiplied_point;
+      result_i <= product0_i;
+      result_q <= product0_q;
+    end
   end
 
   function automatic logic [7:0] saturate(input logic signed [23:0] value);

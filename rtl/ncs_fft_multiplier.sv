@@ -1,6 +1,7 @@
 // Two-stage complex multiplier of the FFT, a times conj(b) with a rounded right shift.
 module ncs_fft_multiplier (
   input  logic               clk,
+  input  logic               enable,        // operands valid
   input  logic signed [15:0] a_i,           // with b_i
   input  logic signed [15:0] a_i_copy,      // with b_q
   input  logic signed [15:0] a_q,           // with b_q
@@ -30,15 +31,17 @@ module ncs_fft_multiplier (
   logic               held_short_shift;
 
   always_ff @(posedge clk) begin
-    ii_low <= a_i * $signed({1'b0, b_i[7:0]});
-    ii_high <= a_i * $signed(b_i[15:8]);
-    qq_low <= a_q * $signed({1'b0, b_q[7:0]});
-    qq_high <= a_q * $signed(b_q[15:8]);
-    qi_low <= a_q_copy * $signed({1'b0, b_i_copy[7:0]});
-    qi_high <= a_q_copy * $signed(b_i_copy[15:8]);
-    iq_low <= a_i_copy * $signed({1'b0, b_q_copy[7:0]});
-    iq_high <= a_i_copy * $signed(b_q_copy[15:8]);
-    held_short_shift <= short_shift;
+    if (enable) begin
+      ii_low <= a_i * $signed({1'b0, b_i[7:0]});
+      ii_high <= a_i * $signed(b_i[15:8]);
+      qq_low <= a_q * $signed({1'b0, b_q[7:0]});
+      qq_high <= a_q * $signed(b_q[15:8]);
+      qi_low <= a_q_copy * $signed({1'b0, b_i_copy[7:0]});
+      qi_high <= a_q_copy * $signed(b_i_copy[15:8]);
+      iq_low <= a_i_copy * $signed({1'b0, b_q_copy[7:0]});
+      iq_high <= a_i_copy * $signed(b_q_copy[15:8]);
+      held_short_shift <= short_shift;
+    end
   end
 
   // SUMS

@@ -31,11 +31,13 @@ module ncs_fft_radix8 (
   end
 
   always_ff @(posedge clk) begin
-    sum_index <= in_index;
-    sum_x_i <= in_i;
-    sum_x_q <= in_q;
-    sum_u <= 17'(in_i) + 17'(in_q);
-    sum_v <= 17'(in_q) - 17'(in_i);
+    if (in_valid) begin
+      sum_index <= in_index;
+      sum_x_i <= in_i;
+      sum_x_q <= in_q;
+      sum_u <= 17'(in_i) + 17'(in_q);
+      sum_v <= 17'(in_q) - 17'(in_i);
+    end
   end
 
   // ROTATION BY 45 DEGREES
@@ -60,11 +62,13 @@ module ncs_fft_radix8 (
   end
 
   always_ff @(posedge clk) begin
-    rotate_index <= sum_index;
-    rotate_x_i <= sum_x_i;
-    rotate_x_q <= sum_x_q;
-    rotate_s <= scaled_u[32:16];
-    rotate_d <= scaled_v[32:16];
+    if (sum_valid) begin
+      rotate_index <= sum_index;
+      rotate_x_i <= sum_x_i;
+      rotate_x_q <= sum_x_q;
+      rotate_s <= scaled_u[32:16];
+      rotate_d <= scaled_v[32:16];
+    end
   end
 
   // ACCUMULATORS

@@ -226,7 +226,7 @@ The SRAM wrapper asserts that the macro is enabled only in a cycle with an acces
 Clocks and reset
 ~~~~~~~~~~~~~~~~
 
-The level-1 gate runs the whole unit while ``reset``, ``fft_start``, ``fft_busy``, ``fft_done`` or ``sss_active`` is high, and while a lane read is in flight. The level-2 gate on the butterfly datapath (both radix-8 lanes, the multipliers and the last-stage registers) runs only while ``reset`` or ``fft_busy`` is high. Both take ``scan_en`` as their test enable. A reset ends any transform at once, clears the flags and the H ownership state, and a start is accepted in the first cycle after it. The SRAM contents survive a reset.
+The level-1 gate runs the whole unit while ``reset``, ``fft_start``, ``fft_busy``, ``fft_done`` or ``sss_active`` is high, and while a lane read is in flight. The level-2 gate on the butterfly datapath (both radix-8 lanes, the multipliers and the last-stage registers) runs only while ``reset`` or ``fft_busy`` is high. Both take ``scan_en`` as their test enable. Inside the datapath every pipeline register loads only behind its valid flag: the read tags, the radix-8 input sums and rotations, the multiplier operands and partial products, and the last-stage results. Synthesis gives each such group its own clock gate, so in the cycles between drained words and between last-stage points the multipliers see neither a clock edge nor a new operand. A reset ends any transform at once, clears the flags and the H ownership state, and a start is accepted in the first cycle after it. The SRAM contents survive a reset.
 
 Verification
 ~~~~~~~~~~~~
