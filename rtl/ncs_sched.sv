@@ -374,6 +374,93 @@ module ncs_sched (
     .gclk        (gclk)
   );
 
+  // CONTEXT SETS
+  // The four context sets change only in the states below, so they sit behind
+  // a gate of their own and hold still through the sweeps and transforms.
+  logic sets_enable;
+  logic sets_clock;
+
+  assign sets_enable = reset
+                     || state inside {ST_CHECK, ST_RANGE, ST_PICK, ST_WINDOW_SETUP, ST_DETECT_UPDATE,
+                                      ST_MEASURE_UPDATE, ST_CELL_PICK, ST_SHARE_PICK, ST_SHARE_ALIGN,
+                                      ST_REPORT_READ};
+
+  ncs_clock_gate u_sets_gate (
+    .clk         (gclk),
+    .enable      (sets_enable),
+    .test_enable (scan_en),
+    .gclk        (sets_clock)
+  );
+
+  always_ff @(posedge sets_clock) begin
+    if (!reset) begin
+      case (state)
+        ST_CHECK: begin
+          for (int c = 0; c < 64; c++) begin
+            job_set[c] <= (c < count);
+          end
+        end
+
+        ST_RANGE: begin
+          job_set <= job_set << first;
+          report_set <= '0;
+          cell_set <= '0;
+        end
+
+        ST_PICK: begin
+          if (scan_any) begin
+            job_set[scan_index] <= 1'b0;
+          end
+        end
+
+        ST_WINDOW_SETUP: begin
+          share_set <= job_set;
+          if (op == OP_MEASURE) begin
+            cell_set[leader] <= 1'b1;
+          end
+        end
+
+        ST_DETECT_UPDATE: begin
+          if (port_done) begin
+            if (measuring) begin
+              cell_set[port_context] <= 1'b1;
+            end else begin
+              report_set[port_context] <= 1'b1;
+            end
+          end
+        end
+
+        ST_MEASURE_UPDATE: begin
+          if (port_done) begin
+            report_set[port_context] <= 1'b1;
+          end
+        end
+
+        ST_CELL_PICK: cell_set[scan_index] <= 1'b0;
+
+        ST_SHARE_PICK: begin
+          if (scan_any) begin
+            share_set[scan_index] <= 1'b0;
+          end
+        end
+
+        ST_SHARE_ALIGN: begin
+          if (align_done && align_remainder <= SHARE_LIMIT) begin
+            job_set[port_context] <= 1'b0;
+          end
+        end
+
+        ST_REPORT_READ: begin
+          if (port_done && !(op == OP_DETECT && measuring && !report_second)) begin
+            report_set[port_context] <= 1'b0;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
   // STATUS
   assign status = {14'd0, repetition, leader, (state == ST_PUSH) && report_full,
                    (state == ST_ARM) || (state == ST_CAPTURE), port_clearing, op, job_active};
@@ -781,9 +868,6 @@ module ncs_sched (
         ST_CHECK: begin
           last_repetition <= repetitions - 5'd1;
           last_swap <= spacing_odd && !repetitions[0];
-          for (int c = 0; c < 64; c++) begin
-            job_set[c] <= (c < count);
-          end
           if (count == 7'd0 || ({1'b0, first} + count) > 7'd64) begin
             report_word_q <= {4'd15, first, 4'd1, op, 47'd0};
             push_return <= ST_DONE;
@@ -794,10 +878,7 @@ module ncs_sched (
         end
 
         ST_RANGE: begin
-          job_set <= job_set << first;
-          report_set <= '0;
           report_second <= 1'b0;
-          cell_set <= '0;
           bound <= start_time;
           windows_done <= 1'b0;
           repetition <= 5'd0;
@@ -931,7 +1012,6 @@ module ncs_sched (
             end
           end else begin
             leader <= scan_index;
-            job_set[scan_index] <= 1'b0;
             port_request <= 1'b1;
             port_operation <= PORT_READ;
             port_context <= scan_index;
@@ -957,9 +1037,7 @@ module ncs_sched (
         end
 
         ST_WINDOW_SETUP: begin
-          share_set <= job_set;
           if (op == OP_MEASURE) begin
-            cell_set[leader] <= 1'b1;
             next_valid <= 1'b0;
             share_done <= 1'b1;
           end else begin
@@ -1021,18 +1099,12 @@ module ncs_sched (
 
         ST_DETECT_UPDATE: begin
           if (port_done) begin
-            if (measuring) begin
-              cell_set[port_context] <= 1'b1;
-            end else begin
-              report_set[port_context] <= 1'b1;
-            end
             state <= ST_RUN;
           end
         end
 
         ST_MEASURE_UPDATE: begin
           if (port_done) begin
-            report_set[port_context] <= 1'b1;
             state <= ST_RUN;
           end
         end
@@ -1043,7 +1115,6 @@ module ncs_sched (
         end
 
         ST_CELL_PICK: begin
-          cell_set[scan_index] <= 1'b0;
           port_request <= 1'b1;
           port_operation <= PORT_READ;
           port_context <= scan_index;
@@ -1079,7 +1150,6 @@ module ncs_sched (
             share_done <= 1'b1;
             state <= ST_RUN;
           end else begin
-            share_set[scan_index] <= 1'b0;
             port_request <= 1'b1;
             port_operation <= PORT_READ;
             port_context <= scan_index;
@@ -1104,7 +1174,6 @@ module ncs_sched (
               next_context <= port_context;
               next_root <= root;
               next_offset <= align_remainder[11:0] + PSS_TO_SSS;
-              job_set[port_context] <= 1'b0;
             end
             state <= ST_RUN;
           end
@@ -1139,7 +1208,6 @@ module ncs_sched (
               report_second <= 1'b1;
             end else begin
               report_second <= 1'b0;
-              report_set[port_context] <= 1'b0;
             end
             push_return <= ST_RUN;
             state <= ST_PUSH;

@@ -264,8 +264,18 @@ module ncs_sched_context (
   end
 
   // STATE SHADOW
-  // Constant part-selects, as in the merge
-  always_ff @(posedge clk) begin
+  // Constant part-selects, as in the merge. The shadow changes only with a
+  // memory write, so it has a clock gate of its own.
+  logic states_clock;
+
+  ncs_clock_gate u_states_gate (
+    .clk         (clk),
+    .enable      (reset | memory_write),
+    .test_enable (scan_en),
+    .gclk        (states_clock)
+  );
+
+  always_ff @(posedge states_clock) begin
     if (reset) begin
       states <= '0;
     end else if (memory_write) begin
