@@ -643,7 +643,9 @@ def case_full_load(settings):
     for index, cell in enumerate(cells):
         case.write_context(FULL_LOAD_FIRST + 1 + index, found_context(cell))
     case.write(CFG_DETECT, cfg_detect(1, 1, measure=True))
-    case.write(CFG_MEASURE, 0x01)
+    # Four CRS symbols a cell keep the FFT busy in the cycles that the sweeps
+    # leave it, without holding back the next job's transforms.
+    case.write(CFG_MEASURE, 0x0F)
     case.stream(100)
     case.write(COMMAND, command(OP_DETECT, FULL_LOAD_FIRST, len(cells) + 1))
 

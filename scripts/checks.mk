@@ -40,7 +40,7 @@ check-clock:
 check-power: power-activity
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(NCS_ROOT)/scripts/power_share.py \
 	  --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --sdc $(CHECK_SDC) --macros $(CHECK_MACROS) \
-	  --scope ncs_tb/dut --timer $(CHECK_TIMER) --out $(POWER_BUILD) \
+	  --scope ncs_tb/dut --timer $(CHECK_TIMER) --out $(POWER_BUILD) --busy-register u_fft.fft_busy --busy-name fft \
 	  --activity $(foreach workload,$(POWER_WORKLOADS),$(POWER_BUILD)/$(workload).saif)
 
 # SIMULATION

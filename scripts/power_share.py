@@ -86,6 +86,31 @@ def pin_activity(netlist, header, records, scope, path):
     return annotated, pins
 
 
+def busy_share(netlist, records, register):
+    """Share of the window in which a register holds 1, from its output net."""
+    matches = [(instance, connections) for instance, (_, connections) in netlist.instances.items()
+               if instance in (register, register + "_reg") or instance.startswith(register + "$")]
+    if len(matches) != 1:
+        raise ActivityError(f"{len(matches)} registers named {register} in the netlist")
+    instance, connections = matches[0]
+    for pin, inverted in (("Q", False), ("QN", True)):
+        bits = connections.get(pin)
+        if bits and bits[0] is not None:
+            counts = records.get(bits[0]) or records.get(netlist.resolve(bits[0]))
+            break
+    else:
+        raise ActivityError(f"{instance} has no Q or QN net")
+    if counts is None:
+        raise ActivityError(f"no activity for the output of {instance}")
+    times = dict((key, int(value)) for key, value in re.findall(r"\((T0|T1|TX)\s+(\d+)\)", counts))
+    if "T0" not in times or "T1" not in times:
+        raise ActivityError(f"{instance}: cannot read {counts}")
+    total = times["T0"] + times["T1"] + times.get("TX", 0)
+    if total == 0 or times.get("TX", 0) > 0.01 * total:
+        raise ActivityError(f"{instance}: window of {total} with {times.get('TX', 0)} unknown")
+    return 100.0 * (times["T0"] if inverted else times["T1"]) / total
+
+
 def standard_cell_power(report):
     totals = {}
     for line in pathlib.Path(report).read_text().splitlines():
@@ -109,6 +134,8 @@ def main():
     parser.add_argument("--activity", nargs=3, required=True, metavar=("FULL_LOAD", "MEASURE", "IDLE"),
                         help="SAIF (net level) or VCD of each workload")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "power"))
+    parser.add_argument("--busy-register", help="register whose share of time at 1 is printed for each workload")
+    parser.add_argument("--busy-name", default="fft", help="name of that figure, as NAME in WORKLOAD_NAME_busy_pct")
     parser.add_argument("--timer", default=os.environ.get("CHECK_TIMER", "openroad"))
     args = parser.parse_args()
 
@@ -122,6 +149,9 @@ def main():
                 annotation = activity
             else:
                 header, records = net_activity(activity, args.scope)
+                if args.busy_register:
+                    share = busy_share(netlist, records, args.busy_register)
+                    print(f"FIGURE {workload}_{args.busy_name}_busy_pct {share:.1f}")
                 annotation = out / f"{workload}_pins.saif"
                 annotated, pins = pin_activity(netlist, header, records, args.scope, annotation)
                 print(f"{workload}: {len(records)} nets, {annotated} of {pins} pins annotated")

@@ -54,7 +54,7 @@ The CRS symbols of a cell are tried at twelve times, the four symbols (0 and 4 o
 
 and it lies inside the window when that offset is from 0 to 3,712. Its slot is ns = 2 ((sf + d) mod 10) + (j >= 2) and its symbol l = 4 (j mod 2), where sf is 0 or 5. For a measurement window (o = 834) this gives exactly the eight symbols at 12, 560, 972, 1,520 and the same plus 1,920. A cell that shares a detection window holds six to eight.
 
-``CFG_MEASURE`` selects the symbols that are measured, by their index among those inside the window, counted in time order from 0. The same mask applies to a measurement and to a detection with measurement. A bit beyond the cell's last symbol selects nothing, and 0 selects all. We write 0x01 for a detection of many cells with measurement, so that each job adds one CRS transform to the FFT and the sweeps stay back to back.
+``CFG_MEASURE`` selects the symbols that are measured, by their index among those inside the window, counted in time order from 0. The same mask applies to a measurement and to a detection with measurement. A bit beyond the cell's last symbol selects nothing, and 0 selects all. The full-load run writes 0x0F, four CRS symbols a cell. At 24 lanes the FFT then takes CRS transforms in most of the cycles that the sweeps leave it (81.5% busy over the full-load window), and the sweeps still follow each other every 2,688 cycles. At 32 lanes four symbols a cell no longer fit and the sweep period grows to 2,696 cycles, so there one symbol a cell (0x01) is the most that keeps the sweeps back to back.
 
 The scan over the twelve times starts at the first one that is not before the window. A cell whose first symbol is selected therefore has it ready two cycles after ``crs_start``, whatever the cell's timing.
 

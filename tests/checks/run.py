@@ -153,6 +153,12 @@ def main():
          power("power_bad", activity["full_load"], activity["measure"], activity["idle_open"]), {}),
         ("power_share scope not in the activity", "error",
          power("power_scope", activity["full_load"], activity["measure"], activity["idle"], scope="tb/u_dut"), {}),
+        ("power_share busy share of a register", "pass",
+         power("power_busy", activity["full_load"], activity["measure"], activity["idle"])
+         + ["--busy-register", "stage_0_0", "--busy-name", "stage"], {}),
+        ("power_share busy register not in the netlist", "error",
+         power("power_no_busy", activity["full_load"], activity["measure"], activity["idle"])
+         + ["--busy-register", "u_fft.fft_busy"], {}),
     ]
 
     # ROUTED GCD EXAMPLE
