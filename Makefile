@@ -5,6 +5,8 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
+include flow/picture.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
