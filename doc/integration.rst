@@ -1,19 +1,254 @@
 Integration notes
 =================
 
-The block is delivered as a flat hard macro with its GDS, LEF, Liberty views at the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode. This note lists what the chip top must provide around it.
+``ncs_top`` is delivered as a flat hard macro of 168.048 x 251.100 um in ASAP7, with one core clock at 940 ps, an asynchronous APB clock, eleven SRAMs and full scan. Its ports and their protocols are specified in ``doc/interface.rst``. The figures below come from layout run r10, and the block is not signed off (see Open items and known weaknesses).
 
-Clocks and resets
------------------
+Views
+-----
 
-- ``clk`` enters at the middle of the east edge. The front end and the modem DSP must be balanced to the same tree, because every port budget counts from the mean clock arrival at the block's registers.
-- ``pclk`` is asynchronous to ``clk``. Both may stop.
-- ``rst_n`` and ``presetn`` are asynchronous, active low, and sampled inside the block. Hold ``rst_n`` low for at least 4 cycles of a running ``clk`` and ``presetn`` for at least 4 cycles of ``pclk``.
-- In scan shift both clocks run at 200 MHz, ``scan_en`` is 1, and chain 15 is the ``pclk`` chain.
+``make views`` writes the hand-off views from the routed layout that ``make final`` leaves in ``build/flow`` (``final.def``, ``final.v``, ``final.gds``), into ``build/views``. ``FLOW_BUILD`` and ``VIEWS_BUILD`` set the two folders. The target never runs the flow, and a view is written again only when a file that it comes from has changed. Each view is then read back by the tool that uses it, and the target stops on any error, or on a warning that ``flow/views/expected_warnings.txt`` does not list with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Written by
+     - Read back by
+   * - ``ncs_top.gds``
+     - layout, the flow's final GDS
+     - copied
+     - KLayout (``scripts/check_views.py``), which checks for one top cell, the DEF's die as outline, a label for every port and no empty cell but the SRAMs
+   * - ``ncs_top.lef``
+     - abstract
+     - ``write_abstract_lef``
+     - place-and-route tool with the netlist, which compares size, pins and directions with the DEF and the netlist's ports, and checks the pin and obstruction layers
+   * - ``ncs_top.v``
+     - final netlist
+     - copied
+     - place-and-route tool (linked with the abstract), and the timer
+   * - ``ncs_top.max.spef``, ``ncs_top.min.spef``
+     - parasitics at the max and min RC corners
+     - ``extract_parasitics``
+     - timer with the netlist
+   * - ``ncs_top_func.sdc``, ``ncs_top_shift.sdc``
+     - constraints of each mode
+     - ``write_sdc``
+     - timer with the netlist and SPEF, with a clean ``check_setup``
+   * - ``ncs_top_ss.lib``, ``ncs_top_tt.lib``, ``ncs_top_ff.lib``
+     - timing models of the functional mode
+     - ``write_timing_model``
+     - timer, as one cell with exactly the netlist's ports
+   * - ``ncs_top_scan_chains.txt``
+     - scan chains in shift order
+     - ``scripts/scan_chains.py`` on the final netlist
+     - the script stops on a broken, forked or mixed-clock chain and on a scan flop left out
+
+The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The SPEF is in ns and pF.
+
+- The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The sign-off times its slow corner with max RC and its fast corner with min RC, but the ASAP7 rules hold one model, so both files are the same extraction. On r10 it equals the sign-off's parasitics byte for byte, apart from the date line.
+- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_sched.base[23]`` on ``clk`` and ``u_apb.bridge_addr[11]`` on ``pclk``. At FF that ``clk`` register is 3.8 ps ahead of the mean, which the sign-off, choosing again at each corner, does not see.
+- The models are written one corner to a session, since with several corners loaded the fast model gets the slow delays. They come from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the clock port's driver into every arc. Their delays include the block's derates (5%, and 10% on the SRAMs). Shift timing is in the shift SDC only.
+- The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
+- The GDS holds the SRAMs as empty cells, because the platform has no layout of them. The chip's GDS merge must supply them.
+
+Views of r10, as ``make views`` printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size
+     - Content
+   * - GDS
+     - 93.5 MB
+     - 313 cells, 43 layers, 929,818 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
+   * - LEF
+     - 40 kB
+     - 219 signal pins (186 on M4, 33 on M5), VDD with 38 and VSS with 39 shapes on M8 and M9, obstructions on M1 to M7
+   * - Netlist
+     - 9.0 MB
+     - 70,716 cells and 11 SRAMs, 75,701 nets
+   * - SPEF, each
+     - 105.2 MB
+     - 75,701 nets
+   * - SDC, ``func`` and ``shift``
+     - 92 kB each
+     - setup slack +7.5 ps (``func``) and +2,444.9 ps (``shift``) at SS when read back, as in the sign-off
+   * - Liberty, each corner
+     - 186 kB
+     - 219 pins, 318 timing groups of 636 arcs (100 setup, 98 hold, 116 clock to output, 4 clock tree)
+   * - Scan chains
+     - 565 kB
+     - 16 chains, 14,867 flops
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - ``func``
+     - ``shift``
+     - Registers
+   * - ``clk``
+     - middle of the east edge, M4
+     - 940 ps
+     - 5 ns
+     - core, all SRAMs, chains 0 to 14
+   * - ``pclk``
+     - east edge, M4
+     - 10 ns
+     - 5 ns
+     - APB slave, chain 15
+
+``pclk`` is asynchronous to ``clk``, and either clock may stop. Setup uncertainty is 28 ps and hold uncertainty 8 ps on both. Every crossing between the two is bounded by one ``clk`` period of delay with no hold check.
+
+The block has its own clock tree from each port. Seen from the ``clk`` pin on r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - Latest arrival at a register or SRAM, port driven by ``BUFx8_ASAP7_75t_R``
+     - 302.6 ps
+     -
+     -
+     - ``scripts/clock_insertion.tcl`` (limit 350 ps)
+   * - Skew over those sinks
+     - 29.2 ps
+     -
+     -
+     - ``scripts/clock_insertion.tcl`` (limit 80 ps)
+   * - Mean arrival at the registers, ``clk``
+     - 269.4 ps
+     - 202.6 ps
+     - 165.4 ps
+     - sign-off
+   * - Mean arrival at the registers, ``pclk``
+     - 149.6 ps
+     - 110.9 ps
+     - 89.5 ps
+     - sign-off
+   * - Clock tree path in the model, ``clk``, min and max (rise)
+     - 229.9, 269.8 ps
+     - 174.8, 206.9 ps
+     - 143.7, 171.7 ps
+     - ``ncs_top_*.lib``
+   * - Clock tree path in the model, ``pclk``, min and max (rise)
+     - 127.9, 137.7 ps
+     - 97.4, 105.0 ps
+     - 80.0, 86.7 ps
+     - ``ncs_top_*.lib``
+
+The model's figures are lower than the script's because the model has no driver on the port, which costs about 20 ps at SS. With the same parasitics and no driver the script reads 254.6 to 283.2 ps at SS, and the model's maximum of 269.8 ps equals that latest arrival without its 5% late derate.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The front end and the modem DSP are balanced to the same tree, so the chip's registers at the ports must see ``clk`` at about the block's mean arrival (269.4 ps after the pin at SS). In the SDC this is ``-reference_pin`` on a register near that mean. The models carry the same fact as clock tree paths and as port checks against the pin, which is why ``fe_*`` has hold checks of up to 163 ps at SS and 117 ps at FF. A top whose registers are clocked well before the block's would see those as hold misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``fe_valid``, ``fe_data``, ``fe_subframe``, ``rpt_ready``
+     - ``clk``
+     - 420 ps, 0
+     -
+   * - ``rpt_valid``, ``rpt_data``, ``irq``
+     - ``clk``
+     -
+     - 375 ps, 0
+   * - ``apb_*``
+     - ``pclk``
+     - 4.5 ns, 0
+     - 4.5 ns, 0
+   * - ``scan_en``, ``scan_in[0..14]``, ``scan_out[0..14]``
+     - ``clk``
+     - 40% of the period, 0
+     - 40% of the period, 0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 40% of the period, 0
+     - 40% of the period, 0
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most one ``clk`` period to the synchronizer, no hold check
+     -
+
+In ``shift`` every data port has 2 ns, 40% of the 5 ns period. Each data input is driven by ``BUFx4_ASAP7_75t_R``, each clock by ``BUFx8_ASAP7_75t_R``, and each output sees 10 fF.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB slave. Both are asynchronous and active low, and each is sampled by two flops in its own domain, so the internal reset ends two cycles after the port rises. Hold ``rst_n`` low for at least 4 cycles of a running ``clk``, and ``presetn`` for at least 4 cycles of a running ``pclk``. What each reset does alone, and what the ports accept in the first cycle after it, is specified in ``doc/interface.rst`` (Resets).
+
+Protocols
+---------
+
+The front-end stream, the report stream with its interrupt and the APB3 slave are specified in ``doc/interface.rst`` (Front end, Report stream, Registers). The APB slave always inserts wait states, so the master must honour ``apb_pready``.
+
+Scan
+----
+
+The block is full scan in 16 chains of ``SDFH`` flops, which shift on the rising edge and pass their data inverted (``QN``). In ``shift`` both clocks run at 200 MHz and ``scan_en`` is 1. In functional operation ``scan_en`` must be held at 0. Each ``scan_out`` follows the last flop of its chain in every mode, and that flop is set by the reset, so ``scan_out`` is known after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Flops in all
+   * - 0 to 14
+     - ``clk``
+     - 983 to 987
+     - 14,778
+   * - 15
+     - ``pclk``
+     - 89
+     - 89
+
+The longest chain takes 987 shift cycles, 4.94 us at 200 MHz. Chains 2, 3, 4, 5, 7, 13 and 15 invert from ``scan_in`` to ``scan_out``, and the others do not. ``ncs_top_scan_chains.txt`` lists each chain's flops from ``scan_in`` to ``scan_out``. On r10 the lengths and polarities equal what ``scripts/scan_shift.py`` measured by flushing every chain in simulation.
+
+``scan_en`` reaches 15,468 pins (the scan enable of 14,867 flops and the test enable of 601 clock gates) through its own tree, which stitching built as a root, 3 trunk, 41 branch and 645 leaf buffers. After repair the final netlist has 3,030 buffers and inverters on it, in up to 17 levels. The tree is timed in ``shift`` with the scan port budget.
 
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8 and M9 carry only power. The supply comes from one 50 um bump array with VDD and VSS bumps alternating in a checkerboard, each with a 16 um landing pad on the block's M9 straps. The array's origin is a VDD bump at (10.0, 29.3) um from the die's south-west corner, with columns at x = 10, 60, 110 and 160 um and rows at y = 29.3 to 229.3 um, 20 bumps in all on the 168.05 x 251.10 um die. A VSS bump at (60, 229.3) sits over the first SSS metric SRAM and a VDD bump at (110, 229.3) over the fourth, and over the capture row a VSS bump at (60, 29.3) and a VDD bump at (110, 29.3). ``scripts/bumps.py`` writes the feed points on the M9 straps under each 16 um pad from the final DEF, and the sign-off configuration takes them as the power sources.
+The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8 and M9 carry only power. The supply comes from one 50 um bump array with VDD and VSS bumps alternating in a checkerboard, each with a 16 um landing pad on the block's M9 straps. The array's origin is a VDD bump at (10.0, 29.3) um from the die's south-west corner, with columns at x = 10, 60, 110 and 160 um and rows at y = 29.3 to 229.3 um, 20 bumps in all. A VSS bump at (60, 229.3) sits over the first SSS metric SRAM and a VDD bump at (110, 229.3) over the fourth, and over the capture row a VSS bump at (60, 29.3) and a VDD bump at (110, 29.3). ``scripts/bumps.py`` writes the feed points on the M9 straps under each 16 um pad from the final DEF, and the sign-off configuration takes them as the power sources.
 
-The block's static drop is at most 3% per rail at 1.25 times its full-load power. The chip top must budget its own drop on top of that, since drops of the levels add.
+The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
+
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r10 read 2.11% on VDD and 1.74% on VSS at full-load power (65.6 mW), so 2.64% and 2.18% at 1.25 times full load. The block therefore takes 2.64 of the 3% on VDD and 2.18 on VSS, and the chip's drop to the bumps must fit in the remaining 0.36% (2.3 mV) on VDD and 0.82% (5.2 mV) on VSS, because the drops of the levels add.
+
+Routing
+-------
+
+Signals are routed on M1 to M7, with the block's pins on M4 (186) and M5 (33). The abstract blocks M1 to M7 over the whole die, so the chip routes no signal across the block. M8 and M9 hold only the block's supply straps.
+
+Estimates
+---------
+
+- The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
+- SRAM power is taken as 3 mW for an enabled SRAM and 0.1 mW for a disabled one, so the full-load power, the IR drop and the power shares are estimates.
+- The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
+
+Open items and known weaknesses
+-------------------------------
+
+- The block is not signed off. ``signoff/pending`` lists what fails, and ``README.md`` gives every target against its result.
+- The standard-cell power of ``measure`` is 79.4% of ``full_load`` against 45% (r10), missed in three attempts.
+- The locked throughput goal is 2,048 cycles a symbol (32 lanes). At 24 lanes the block takes 2,688, because at 32 lanes the core scan chains would exceed 1,000 flops.
+- Hold slack at FF is +4.3 ps inside the block. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
+- The winning lag of a PSS position comes from the last half-frame alone (``doc/plan.rst``, Known weaknesses).
