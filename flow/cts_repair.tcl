@@ -1,3 +1,39 @@
+# LEAF BUFFERS BELOW CLOCK GATES
+# The tree builder starts the tree of every gated net with its root buffer,
+# so a clock gate that clocks a dozen registers drives a BUFx24. Where such a
+# buffer drives only register clock pins, BUFx8 takes its place: the gated
+# branches then draw less clock power, and the repair below sees the change.
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL"} {
+    continue
+  }
+  set gate_driven 0
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate_driven 1
+    }
+  }
+  set sinks [expr {[llength [$output_net getITerms]] - 1}]
+  set registers_only 1
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] ne "CLK"} {
+      set registers_only 0
+    }
+  }
+  if {$gate_driven && $registers_only && $sinks <= 24} {
+    $inst swapMaster $leaf_master
+    incr leaf_swaps
+  }
+}
+puts "NCS clock leaves: $leaf_swaps BUFx24 below clock gates took BUFx8"
+
 # CLOCK ROUTING RULE
 assign_ndr -ndr ncs_clock -all_clocks
 
@@ -8,6 +44,13 @@ set ::clock_tree_built 1
 source $::env(NCS_FUNC_SDC)
 source $::env(NCS_ROOT)/flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
+
+# SRAM HOLD MARGIN
+# Sign-off read the SRAM data inputs up to 13 ps worse for hold at FF than
+# the flow did (r12), on paths that the flow had met with its 10 ps margin.
+# Their clock pins get 15 ps more hold uncertainty in the layout's sessions
+# only, so repair pads just those paths.
+set_clock_uncertainty -hold 15 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 
 # TIMING REPAIR
 estimate_parasitics -placement
