@@ -4,6 +4,8 @@ patience = 3
 
 [vars]
 layout = "build/flow"
+power_run = "full_load"
+power_window = "full_load"
 
 [files]
 synth = "$layout/synth.v"
@@ -66,9 +68,9 @@ reason = "transfer fields held stable while the synchronized request or acknowle
 # Full load gives the activity, and the bump array feeds the grid. The source
 # points below are written by scripts/bumps.py from the final DEF.
 [power]
-workload = "test=full_load"
-from_ns = "full_load_start_ns"
-to_ns = "full_load_end_ns"
+workload = "test=$power_run"
+from_ns = "${power_window}_start_ns"
+to_ns = "${power_window}_end_ns"
 sources.VDD = [
   ["M9", 17.080, 21.300],
   ["M9", 17.080, 23.300],
