@@ -10,12 +10,36 @@ include flow/picture.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
-.PHONY: ci model-test unit-tests bench-check place-checks test-layout early
+.PHONY: ci ci-bench ci-flow ci-layout ci-early model-test unit-tests bench-check place-checks test-layout early
 
 # CI
 # Bench and mutants, the flow through placement with its checks, equivalence
-# of the placed netlist, and the early sign-off of the placed layout.
-ci: model-test bench-check place-checks check-layout test-layout equiv early
+# of the placed netlist, and the early sign-off of the placed layout. The bench
+# checks run beside the flow, and after placement beside the layout checks and
+# the early sign-off. The lanes' threads add up to 15 at most: 7 for the bench
+# checks and 8 for the flow, then 4 each for the layout checks and the early
+# sign-off. Each lane's output is printed whole when the lane ends.
+CI_BENCH_JOBS ?= 7
+CI_LAYOUT_THREADS ?= 4
+CI_EARLY_JOBS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse ci-bench ci-layout ci-early
+
+# Inside a lane the stages run one at a time. The flow must, because the flow
+# scripts' own make would otherwise share the job slots and start the steps of
+# a stage out of order.
+ci-bench:
+	$(MAKE) --no-print-directory -j1 model-test bench-check BENCH_JOBS=$(CI_BENCH_JOBS)
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 place
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory -j1 place-checks check-layout test-layout equiv EQUIV_THREADS=$(CI_LAYOUT_THREADS)
+
+ci-early: ci-flow
+	$(MAKE) --no-print-directory early EARLY_JOBS=$(CI_EARLY_JOBS)
 
 # FUNCTION
 model-test:
@@ -25,8 +49,9 @@ unit-tests:
 	@set -e; for test in tests/unit/*/run.py; do echo "== $$test"; $(PYTHON) $$test; done
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_JOBS ?= 4
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
 
 # PLACED LAYOUT
 place-checks: $(FLOW_BUILD)/placed.def
@@ -40,8 +65,9 @@ test-layout: $(FLOW_BUILD)/placed.def
 	! NCS_ODB=$(FLOW_BUILD)/supply_cut.odb $(OPENROAD_EXE) -exit flow/place_checks.tcl > $(FLOW_BUILD)/supply_cut_check.log 2>&1
 	@grep -q "is not connected" $(FLOW_BUILD)/supply_cut_check.log && echo "place checks fail on a cut supply: PASS"
 
+EARLY_JOBS ?= $(shell nproc)
 early: $(FLOW_BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(EARLY_JOBS) --out $(BUILD)/signoff/early
 
 # SIGN-OFF
 # The whole sign-off on the routed layout, then the project's own checks of

@@ -55,6 +55,6 @@ Figures come from the runs named in the last column but one; `runs/README.rst` h
 
 ## Use
 
-The test command is `make ci`. It runs the model tests, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis through placement with the placement, floorplan and scan checks, the equivalence check of the placed netlist against the RTL, and the early sign-off on the placed layout. `make unit-tests` runs the unit benches. `make final` builds the routed layout and GDS, and `make signoff` rebuilds the level to GDS, runs the whole sign-off and the project's own checks, and compares their figures with the table above.
+The test command is `make ci`. It runs the model tests, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis through placement with the placement, floorplan and scan checks, the equivalence check of the placed netlist against the RTL, and the early sign-off on the placed layout. The bench checks run beside the flow, and after placement beside the layout checks and the early sign-off, with 15 threads at most in all (`CI_BENCH_JOBS`, `CI_LAYOUT_THREADS` and `CI_EARLY_JOBS` set the shares). Each lane's output is printed when the lane ends, and the target fails if any stage failed. `make unit-tests` runs the unit benches. `make final` builds the routed layout and GDS, and `make signoff` rebuilds the level to GDS, runs the whole sign-off and the project's own checks, and compares their figures with the table above.
 
 The sign-off command `signoff` is a tool that the project needs on the machine, along with the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator and Python 3 with NumPy.
