@@ -70,16 +70,33 @@ early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(EARLY_JOBS) --out $(BUILD)/signoff/early
 
 # SIGN-OFF
-# The whole sign-off on the routed layout, then the project's own checks of
-# the targets that it does not measure, then the README's figures against
-# both. Every step runs, and the target fails if any of them failed.
+# The whole sign-off on the routed layout runs beside the project's own checks
+# of the targets that it does not measure, then the README's figures are
+# compared with both. Every step runs, and the target fails if any of them
+# failed. The last line sums up the three.
 SIGNOFF_OUT := $(BUILD)/signoff/ncs
-.PHONY: signoff
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
+CHECK_JOBS ?= 3
+OWN_CHECKS := check-clock check-vt check-gating check-four-state check-scan check-power
+
+.PHONY: signoff signoff-run signoff-checks
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory check-clock check-vt check-gating check-four-state check-scan check-power \
-	  CHECK_NETLIST=$(FLOW_BUILD)/final.v FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v > $(BUILD)/signoff/checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-checks || status=1; \
 	grep "^FIGURE\|: PASS\|: FAIL" $(BUILD)/signoff/checks.log; \
-	$(PYTHON) scripts/compare_figures.py README.md --report $(SIGNOFF_OUT)/report.json --logs $(BUILD)/signoff/checks.log || status=1; \
+	$(PYTHON) scripts/compare_figures.py README.md --report $(SIGNOFF_OUT)/report.json --logs $(BUILD)/signoff/checks.log \
+	  > $(BUILD)/signoff/compare.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/compare.log; \
+	echo "make signoff: $$(grep '^SIGNOFF' $(BUILD)/signoff/run.log | tail -1); own checks $$(grep -c ': PASS' $(BUILD)/signoff/checks.log) passed and $$(grep -c ': FAIL' $(BUILD)/signoff/checks.log) failed; $$(tail -1 $(BUILD)/signoff/compare.log)"; \
 	exit $$status
+
+signoff-run:
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/run.log; \
+	exit $${PIPESTATUS[0]}
+
+signoff-checks:
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target $(OWN_CHECKS) \
+	  CHECK_NETLIST=$(FLOW_BUILD)/final.v FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v > $(BUILD)/signoff/checks.log 2>&1
