@@ -9,6 +9,7 @@ include flow/views.mk
 include flow/picture.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/workloads.mk
 
 .PHONY: ci ci-bench ci-flow ci-layout ci-early model-test unit-tests bench-check place-checks test-layout early
 
