@@ -59,6 +59,8 @@ The activity comes from gate-level runs of the final netlist with the testbench,
 
 The simulator writes activity per net, while the timer reads it per instance pin. ``power_share.py`` therefore copies each net's counts to every pin on it, and it fails when fewer than 90% of the pins get activity. It then runs ``power.tcl`` once for each workload and keeps the ``report_power`` output as ``build/power/power_<workload>.rpt``. Standard-cell power is the sum of the sequential, combinational and clock rows, so the SRAM macros are left out.
 
+With ``--busy-register`` the script also prints the share of each window in which that register holds 1, read from the activity of its output net (``FIGURE full_load_fft_busy_pct`` for ``u_fft.fft_busy``). It fails when the register is missing or its output is unknown for more than 1% of the window.
+
 Note that the timer gives every net above the first clock gates the full clock rate, whatever the activity file says. Below a gate it takes the simulated activity. This matches the design, whose root clock runs in every workload, but it means a workload cannot be made cheaper by stopping the root clock in the bench.
 
 Four-state run
@@ -98,9 +100,9 @@ Tests of the checks
      - ``clock_bad.v`` with ``clock_bad.spef``, 250 ps skew
      - missing SPEF
    * - ``power_share.py``
-     - gated example with its three workloads
+     - gated example with its three workloads, and the busy share of one of its registers
      - the same with the gates left open in ``idle``
-     - activity without the named scope
+     - activity without the named scope, and a busy register that the netlist lacks
    * - ``four_state.py``
      - RTL of ``ncs_top``
      - ``four_state_bad.sv``, ``irq`` from a flop without reset
@@ -111,3 +113,26 @@ Tests of the checks
      - two chains given one length
 
 The gated example is a netlist of four banks of 16-flop Johnson counters, each behind its own clock gate, with a short SPEF for its clock nets. The runner writes both into ``build/checks/tests/example`` and simulates it with ``tb_power_example.sv``. On ``gcd``, which has no clock gates, the idle workload of ``tb_gcd_power.sv`` draws more than half of the full-load power, so the power check must fail there too.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check passes on r13 at its bars (26 of 30 drawn over all modules caught, 18 of 20 in control logic), and the same six mutants survived on r10. They are weaknesses of the bench, listed here until a test catches each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Probable reason, from reading the RTL only
+   * - ``ncs_sched.sv``: the level-1 gate enable stuck at 1
+     - A scheduler clocked in every cycle behaves the same. Only power shows it, and the bench does not measure power.
+   * - ``ncs_pss.sv``: bit 0 of ``LAST_READ`` inverted in the last-stage compare
+     - The stage then ends one read early or late, which no bench case turns into a wrong metric.
+   * - ``ncs_sram_256x128.sv``: a capture SRAM's enable stuck at 1
+     - An enabled SRAM that is neither read nor written changes no output.
+   * - ``ncs_sync.sv``: a synchronizer's reset stuck at 0
+     - The synchronizer flushes its stages within two cycles after reset, before any output is judged.
+   * - ``ncs_sss_lane.sv``: ``seq_run && seq_odd`` inverted
+     - The lane's even/odd sequence state is rebuilt at the next pass, so the cases give the same best hypothesis.
+   * - ``ncs_sched_context.sv``: ``!ctx_ack`` stuck at 1 in the APB pending flag
+     - A context access over APB is then served one arbitration later, which no run times.

@@ -16,7 +16,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - A flop behind a closed clock gate misses the synchronous reset, so a report FIFO that starts from random pointers sends garbage reports after reset, and an ``irq`` flop that starts at 1 stays at 1.
      - Every gate enable is ORed with its domain's synchronized reset, at every level.
-     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``): passes. Gate-level runs from random starts (sign-off gatesim): not run, listed in ``signoff/pending``.
+     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``): passes. Gate-level runs of every bench run on the synthesized and the final netlist, from three random starts and from all ones (sign-off gatesim on r13): 22 of 22 items pass.
    * - DR-02
      - high
      - At one sample in 16 cycles the delay line shifts while an evaluation still reads it, so the metric mixes lags.
@@ -46,27 +46,27 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - A radix-4 CRS transform does not fit beside the SSS transforms at 48 lanes, and a CRS load inside an SSS job overwrites its data.
      - Radix-8 stages. A CRS transform runs only between one job's SSS transform and the next job's PSS load.
-     - Bench run ``full_load``: 2,688 cycles a symbol at 24 lanes with one CRS symbol in each sweep, which is ceil(1008/24) x 64. The array ownership assertion in ``ncs_fft`` holds in every run.
+     - Bench run ``full_load``: 2,685 cycles a symbol at 24 lanes with four CRS symbols a cell and the FFT busy 81.5% of the window, within ceil(1008/24) x 64 = 2,688. The array ownership assertion in ``ncs_fft`` holds in every run.
    * - DR-08
      - high
      - Ungated flops, a capture writer clocked while armed and LVT leakage put idle power at 25 to 32% of full load.
      - Only synchronizers and gate-enable registers run ungated. Capture is clocked once per sample. RVT is the base threshold voltage.
-     - Gated-flop script: 99.9% of flops behind gates. Power-share script on the routed netlist: idle 26.0% and measure 84.6% of full load on r06; on r10, with a clock gate on every shared enable, the scheduler shut while it waits for capture and leakage recovery, idle 8.2% (met) and measure 79.4% (missed, listed in ``signoff/pending``, ``runs/r10_power.rst``).
+     - Gated-flop script: 99.9% of flops behind gates (r13). Power-share script on the routed netlist: idle 26.0% and measure 84.6% of full load on r06, idle 8.2% and measure 79.4% on r10 (``runs/r10_power.rst``), and on r13, with the FFT datapath behind its valid flags, the scheduler's sets gated and a full load that keeps the FFT busy, idle 8.2% (met) and measure 56.1% (missed, listed in ``signoff/pending``, ``runs/r11_measure_power.rst``).
    * - DR-09
      - high
      - With the clock pin in a corner and three gate levels, insertion delay at the far lane corner reaches 365 to 430 ps.
      - Lanes behind two levels, clock pin at the middle of the east edge, large LVT clock gates and buffers, clock nets on M5 to M7.
-     - Insertion and skew script at SS on the routed design (r10): 302.6 ps latest sink, 29.2 ps skew.
+     - Insertion and skew script at SS on the routed design (r13): 306.7 ps latest sink, 39.4 ps skew.
    * - DR-10
      - medium
      - The SRAM rows carry about three times the current density at which 1.3% drop was seen, so 3.5 to 4% drop is expected against 3%.
      - M5 macro grids at 2.16 um pitch over every SRAM, and a bump array placed so that bumps sit over the SSS metric row and the capture row.
-     - Sign-off IR with the bump array as power sources (r10): 2.11% against 2.4% at full load.
+     - Sign-off IR with the bump array as power sources (r13): 2.08% against 2.4% at full load.
    * - DR-11
      - medium
      - A 16x16 multiply with its adder in one stage takes about 950 ps at SS.
      - Every 16x16 multiply takes two pipeline stages.
-     - Placed timing at SS: +22.4 ps (p04); routed, sign-off setup slack +7.5 ps at SS (r10).
+     - Placed timing at SS: +22.4 ps (p04); routed, sign-off setup slack +14.1 ps at SS (r13).
    * - DR-12
      - medium
      - Reset ports are unconstrained endpoints, shift paths are untimed with ``scan_en`` held at 1, and ``scan_out`` has no budget in ``func``.
@@ -86,7 +86,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - medium
      - Two offset 50 um bump grids model twice the bumps that a 50 um pitch allows.
      - One 50 um array with VDD and VSS alternating is modelled, and the grid and bump origin are designed for it (integration notes).
-     - Sign-off IR with the checkerboard as sources (r10): 2.11% (VDD) and 1.74% (VSS) against 2.4%.
+     - Sign-off IR with the checkerboard as sources (r13): 2.08% (VDD) and 1.74% (VSS) against 2.4%.
    * - R2-4
      - medium
      - The winning lag of a weak, fading cell is taken from the last half-frame alone and can be 6 samples off, which costs RSRP.

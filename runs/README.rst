@@ -183,6 +183,33 @@ cells).
      - 1 track
      - 0
      - 41,296 um2, 57%
+   * - r11
+     - 59,365 cells, FFT datapath behind valid flags
+     - routed, GDS, leakage recovery
+     - +8.2
+     - 0
+     - +4.3
+     - 3 tracks
+     - 0
+     - 41,296 um2, 58%
+   * - r12
+     - 59,497 cells, scheduler sets gated, BUFx8 leaves below clock gates
+     - routed, GDS; hold missed at FF into an SRAM
+     - +6.9
+     - 0
+     - -3.2
+     - 4 tracks
+     - 0
+     - 41,296 um2, 57%
+   * - r13
+     - 59,486 cells by sign-off's count, as r12
+     - r12 from the tree on with 15 ps more hold margin at the SRAM clock pins, whole sign-off (pass)
+     - +14.1
+     - 0
+     - +3.4
+     - 3 tracks
+     - 0
+     - 41,296 um2, 57%
 
 Records:
 
@@ -210,11 +237,16 @@ Records:
   core scan chains; clock gates inferred in synthesis.
 - ``r10_power.rst``: inferred clock gates, the scheduler's wait and leakage
   recovery bring ``idle`` to 8.2%; ``measure`` stays at 79.4%.
+- ``r11_measure_power.rst``: the measure power share at its cause, with the
+  full-load run brought to the specification's full load (r11 to r13).
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
-frozen outline; r08 was the database of the first recorded whole sign-off. r10 is the
-database of the current whole sign-off and of ``runs/signoff.csv``.
+frozen outline; r08 was the database of the first recorded whole sign-off, and
+r10 that of the second. r13 is the closing layout, the database of the current
+whole sign-off (SIGNOFF PASS) and of ``runs/signoff.csv``. Its power and IR drop
+by workload are in ``r13_workloads.rst``, and ``ci_lanes.rst`` records the
+timing of the CI stages.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers

@@ -1,21 +1,21 @@
 name,figure,value
-ncs,bench_full_load_end_ns,413013
+ncs,bench_full_load_end_ns,414132
 ncs,bench_full_load_start_ns,383668
 ncs,bench_idle_end_ns,17020
 ncs,bench_idle_start_ns,6601
 ncs,bench_measure_end_ns,154700
 ncs,bench_measure_start_ns,151413
-ncs,bench_sss_symbol_cycles,2688
-ncs,cell_area_um2,11176.2
+ncs,bench_sss_symbol_cycles,2685
+ncs,cell_area_um2,11154.9
 ncs,core_area_um2,41296.2
 ncs,die_area_um2,42196.9
 ncs,excepted_endpoints,526
 ncs,exceptions,7
-ncs,hold_slack_ns,0.004252
+ncs,hold_slack_ns,0.003439
 ncs,max_delays_ns,5.94
 ncs,period_ns,0.94
-ncs,power_mw,65.5642
-ncs,setup_slack_ns,0.007482
-ncs,synth_cells,58780
-ncs,timed_endpoints,78446
-ncs,wire_length_um,440786
+ncs,power_mw,65.4721
+ncs,setup_slack_ns,0.014084
+ncs,synth_cells,59486
+ncs,timed_endpoints,78664
+ncs,wire_length_um,426236
