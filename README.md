@@ -6,27 +6,6 @@
 
 The picture is drawn from the closing layout r13 by `scripts/picture_units.py` (`make units-picture`).
 
-## Status
-
-The whole sign-off passes on the closing layout r13 (`SIGNOFF PASS ncs: 28 passed`), so the block is signed off by the sign-off command. One target of the specification that the sign-off command does not measure is missed: the standard-cell power of `measure` is 56.1% of `full_load` against 45%. It is listed in `signoff/pending` and below.
-
-Closed in this release:
-
-- The throughput goal: 2,685 cycles a symbol at 24 lanes against the locked 2,688 (ceil(1008 / 24) x 64).
-- The full-load run reaches the specification's full load, with the FFT busy 81.5% of its window and four CRS symbols a cell.
-- Setup and hold are non-negative in both modes at every corner on the sign-off's extraction, and static IR, clock insertion and skew, the idle power share, DRC, LVS, scan, equivalence, mutants and the gate-level runs meet their limits.
-- CI runs its stages side by side and took 17 to 19 minutes in dry runs, against 33 before (`runs/ci_lanes.rst`).
-- Hand-off views from `make views`, power and IR reports of each workload from `make workload-reports`, and the integration notes in `doc/integration.rst`.
-
-Open:
-
-- The standard-cell power of `measure` is 56.1% of `full_load` against 45%. The FFT is busy 87% of the measure window and 81.5% of the full-load window, so it weighs on both sides of the share, and the SSS lanes carry less than half of full-load power where 55% would be needed (`runs/r11_measure_power.rst`).
-- Hold at FF has only +3.4 ps of margin, on the capture SRAMs' data inputs.
-- The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
-- The winning lag of a PSS position comes from the last half-frame alone (`doc/plan.rst`, known weaknesses).
-- The bench runs take 124 s together in the sign-off, against its aim of 40 s, which makes the gate-level runs and mutants slow; `search16` alone needs 153,600 samples.
-- Six mutants survive the bench within the sign-off's bars; they are listed in `doc/checks.rst`.
-
 ## Targets and results
 
 Every figure comes from the run and commit named in its row: the whole sign-off of r13 (`signoff run --record`, recorded in `runs/signoff.csv`) and the project's own checks on the same layout. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares.
@@ -53,6 +32,27 @@ Every figure comes from the run and commit named in its row: the whole sign-off 
 | Gate-level bench runs, synthesized and final netlist, four starts | all pass | 22 of 22 (11 runs on the synthesized and the final netlist, each from three random starts and from all ones) | sign-off on r13 | `577b17b` | |
 
 The power and IR of each workload are in `runs/r13_workloads.rst`.
+
+## Status
+
+The whole sign-off passes on the closing layout r13 (`SIGNOFF PASS ncs: 28 passed`), so the block is signed off by the sign-off command. One target of the specification that the sign-off command does not measure is missed: the standard-cell power of `measure` is 56.1% of `full_load` against 45%. It is listed in `signoff/pending` and below.
+
+Closed in this release:
+
+- The throughput goal: 2,685 cycles a symbol at 24 lanes against the locked 2,688 (ceil(1008 / 24) x 64).
+- The full-load run reaches the specification's full load, with the FFT busy 81.5% of its window and four CRS symbols a cell.
+- Setup and hold are non-negative in both modes at every corner on the sign-off's extraction, and static IR, clock insertion and skew, the idle power share, DRC, LVS, scan, equivalence, mutants and the gate-level runs meet their limits.
+- CI runs its stages side by side and took 17 to 19 minutes in dry runs, against 33 before (`runs/ci_lanes.rst`).
+- Hand-off views from `make views`, power and IR reports of each workload from `make workload-reports`, and the integration notes in `doc/integration.rst`.
+
+Open:
+
+- The standard-cell power of `measure` is 56.1% of `full_load` against 45%. The FFT is busy 87% of the measure window and 81.5% of the full-load window, so it weighs on both sides of the share, and the SSS lanes carry less than half of full-load power where 55% would be needed (`runs/r11_measure_power.rst`).
+- Hold at FF has only +3.4 ps of margin, on the capture SRAMs' data inputs.
+- The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
+- The winning lag of a PSS position comes from the last half-frame alone (`doc/plan.rst`, known weaknesses).
+- The bench runs take 124 s together in the sign-off, against its aim of 40 s, which makes the gate-level runs and mutants slow; `search16` alone needs 153,600 samples.
+- Six mutants survive the bench within the sign-off's bars; they are listed in `doc/checks.rst`.
 
 ## Layout of the repository
 
