@@ -28,8 +28,8 @@ Views
      - copied
      - place-and-route tool (linked with the abstract), and the timer
    * - ``ncs_top.max.spef``, ``ncs_top.min.spef``
-     - parasitics at the max and min RC corners
-     - ``extract_parasitics``
+     - parasitics, one extraction for every corner
+     - ``extract_parasitics``, copied to the min file
      - timer with the netlist
    * - ``ncs_top_func.sdc``, ``ncs_top_shift.sdc``
      - constraints of each mode
@@ -46,7 +46,7 @@ Views
 
 The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The SPEF is in ns and pF.
 
-- The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The sign-off times its slow corner with max RC and its fast corner with min RC, but the ASAP7 rules hold one model, so both files are the same extraction. On r13 it equals the sign-off's parasitics byte for byte, apart from the date line.
+- The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The ASAP7 kit has one set of RC rules, and the sign-off times both its slow and its fast corner with them. There is no min RC corner, so ``ncs_top.min.spef`` is the same extraction as ``ncs_top.max.spef``, with one comment line at its top that says so. The two names are kept for tools that expect a max and a min file. On r13 the extraction equals the sign-off's parasitics byte for byte, apart from the date line.
 - The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_crs.buffer_i[0][131]`` on ``clk`` and ``u_apb.apb_prdata[20]`` on ``pclk``. At FF that ``clk`` register is 0.9 ps ahead of the mean, which the sign-off, choosing again at each corner, does not see.
 - The models are written one corner to a session, since with several corners loaded the fast model gets the slow delays. They come from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the clock port's driver into every arc. Their delays include the block's derates (5%, and 10% on the SRAMs). Shift timing is in the shift SDC only.
 - The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
@@ -230,7 +230,7 @@ The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8
 
 The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
 
-The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r13 read 2.08% on VDD and 1.74% on VSS at full-load power (65.5 mW), so 2.60% and 2.18% at 1.25 times full load. The block therefore takes 2.60 of the 3% on VDD and 2.18 on VSS, and the chip's drop to the bumps must fit in the remaining 0.40% (2.5 mV) on VDD and 0.82% (5.2 mV) on VSS, because the drops of the levels add.
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r13 read 2.08% on VDD and 1.74% on VSS at its full-load power of 65.5 mW, so 2.60% and 2.18% at 1.25 times full load. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.60 of the 3% on VDD and 2.18 on VSS, and the chip's drop to the bumps must fit in the remaining 0.40% (2.5 mV) on VDD and 0.82% (5.2 mV) on VSS, because the drops of the levels add.
 
 Routing
 -------
@@ -241,7 +241,9 @@ Estimates
 ---------
 
 - The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
-- SRAM power is taken as 3 mW for an enabled SRAM and 0.1 mW for a disabled one, so the full-load power, the IR drop and the power shares are estimates.
+- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r13 it is 65.5 mW at full load, of which 10.0 mW are standard cells, 22.5 mW SRAM Liberty power and 33.0 mW the fixed figure.
+- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, the r13 figures of ``runs/r13_workloads.rst`` give 40.1 mW at full load (10 SRAMs enabled), 24.1 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none). An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
+- ``make workload-reports`` prints both totals for each workload (``scripts/power_units.py table``). Both rest on assumed SRAM power, so they and the IR drop are estimates. The power shares count standard cells only.
 - The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
 
 Open items and known weaknesses

@@ -63,8 +63,12 @@ $(VIEWS_PATH).max.spef: $(VIEWS_INPUTS)/final.def.md5 $(addprefix $(VIEWS_SCRIPT
 	  $(VIEWS_TIMER) -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPTS)/parasitics.tcl)
 	mv $@.part $@
 
+# The kit has one set of RC rules, which the sign-off uses for its slow and
+# its fast corner alike. The min file is that one extraction again, with a
+# first line that says so.
 $(VIEWS_PATH).min.spef: $(VIEWS_PATH).max.spef
-	cp $< $@
+	{ echo "// Same extraction as $(VIEWS_NAME).max.spef. The kit has one set of RC rules, which serves the slow and the fast corner alike, so this is no min RC corner."; cat $<; } > $@.part
+	mv $@.part $@
 
 # CONSTRAINTS OF EACH MODE
 $(VIEWS_PATH)_%.sdc: $(NCS_ROOT)/constraints/ncs_%.sdc $(NCS_ROOT)/constraints/ncs_common.sdc $(VIEWS_PATH).v $(VIEWS_PATH).max.spef \

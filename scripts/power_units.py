@@ -21,6 +21,10 @@ PORTS = "ports"
 SHARED_FFT = "shared in u_fft"
 TOLERANCE = 0.01
 
+# SRAM power by the specification
+SRAM_ENABLED_MW = 3.0
+SRAM_DISABLED_MW = 0.1
+
 FFT_GROUPS = (
     ("lane 0", r"u_fft\.u_lane0\."),
     ("lane 1", r"u_fft\.u_lane1\."),
@@ -570,6 +574,10 @@ def write_report(args, out, instances, checks, unit, macro_pins, graph):
 
 
 # WORKLOAD TABLE
+def is_enabled(activity):
+    return activity != (0.0, 0.0)
+
+
 def worst_node(path, supply, ground):
     worst = None
     with open(path) as handle:
@@ -604,6 +612,7 @@ def signoff_run(folder, macros):
                 names.append(fields[0])
                 liberty += float(fields[5])
     found["macro_liberty_mw"] = 1e3 * liberty
+    found["memories"] = names
     enables = {}
     pattern = re.compile(r'^set "::so::activity\((.+)\.(ce_in|clk)\)" \{(\S+) (\S+)\}$')
     for line in (folder / "activity" / "activity.tcl").read_text().splitlines():
@@ -657,6 +666,29 @@ def workload_table(args):
         if unit_rows:
             figures["unit_cells_mw"] = 1e3 * sum(sum(row[:3]) for row in unit_rows.values())
 
+    # Totals by the specification
+    # The sign-off adds the fixed power.macro_mw to the Liberty power of every
+    # SRAM, enabled or not, and its IR drop rests on that total. The
+    # specification takes a flat figure for an enabled and a disabled SRAM.
+    for name, found, _ in runs:
+        figures = found["figures"]
+        memories = found["memories"]
+        missing = [key for key in ("sequential_power_mw", "combinational_power_mw", "clock_power_mw", "power_mw")
+                   if key not in figures]
+        missing += [f"{memory}.ce_in activity" for memory in memories
+                    if "ce_in" not in found["enables"].get(memory, {})]
+        if not memories:
+            missing.append("SRAM in power/instances.tsv")
+        if missing:
+            failed.append(f"{name}: no {', '.join(missing)} for the totals")
+            continue
+        enabled = sum(1 for memory in memories if is_enabled(found["enables"][memory]["ce_in"]))
+        figures["srams_enabled"] = enabled
+        figures["srams"] = len(memories)
+        figures["sram_specification_mw"] = (SRAM_ENABLED_MW * enabled
+                                            + SRAM_DISABLED_MW * (len(memories) - enabled))
+        figures["specification_total_mw"] = figures["cells_mw"] + figures["sram_specification_mw"]
+
     def figure(found, key):
         value = found["figures"].get(key)
         return f"{value:.3f}" if value is not None else "-"
@@ -664,6 +696,10 @@ def workload_table(args):
     def count(found, pin, running):
         memories = found["enables"].values()
         return f"{sum(1 for pins in memories if running(pins.get(pin, (0.0, 0.0))))} of {len(memories)}"
+
+    def enabled_count(found):
+        figures = found["figures"]
+        return f"{figures['srams_enabled']} of {figures['srams']}" if "srams_enabled" in figures else "-"
 
     names = [name for name, _, _ in runs]
     rows = []
@@ -682,20 +718,24 @@ def workload_table(args):
                 places.append("-")
         rows.append((f"worst {rail} drop (estimate)", *cells))
         rows.append((f"{rail} worst node, x, y in um", *places))
-    for key, label in (("power_mw", "total power, mW (estimate)"),
-                       ("cells_mw", "standard cells, mW"),
+    rows.append(("SRAMs enabled in the window (ce_in toggles)", *(enabled_count(found) for _, found, _ in runs)))
+    rows.append((f"total power by the specification ({SRAM_ENABLED_MW:g} mW per enabled SRAM, "
+                 f"{SRAM_DISABLED_MW:g} mW per disabled one), mW (estimate)",
+                 *(figure(found, "specification_total_mw") for _, found, _ in runs)))
+    rows.append(("total power as the sign-off counted it for IR, mW (estimate)",
+                 *(figure(found, "power_mw") for _, found, _ in runs)))
+    for key, label in (("cells_mw", "standard cells, mW"),
+                       ("sram_specification_mw", "SRAMs by the specification, mW (estimate)"),
                        ("sequential_power_mw", "sequential, mW"),
                        ("combinational_power_mw", "combinational, mW"),
                        ("clock_power_mw", "clock tree, mW"),
-                       ("macro_power_mw", "SRAMs, mW (estimate)"),
+                       ("macro_power_mw", "SRAMs as the sign-off counted them, mW (estimate)"),
                        ("macro_liberty_mw", "of which Liberty, mW (typical view)"),
                        ("macro_fixed_mw", "of which fixed power.macro_mw, mW"),
                        ("internal_power_mw", "internal, cells and SRAM Liberty, mW (estimate)"),
                        ("switching_power_mw", "switching, cells and SRAM Liberty, mW (estimate)"),
                        ("leakage_power_mw", "leakage, cells and SRAM Liberty, mW (estimate)")):
         rows.append((label, *(figure(found, key) for _, found, _ in runs)))
-    rows.append(("SRAMs enabled (ce_in toggles)",
-                 *(count(found, "ce_in", lambda activity: activity != (0.0, 0.0)) for _, found, _ in runs)))
     rows.append(("SRAMs clocked (clk toggles)",
                  *(count(found, "clk", lambda activity: activity[0] > 0.0) for _, found, _ in runs)))
     rows.append(("window, ns", *(f"{found['figures']['workload_ns']:.0f}" if "workload_ns" in found["figures"] else "-"
@@ -704,9 +744,11 @@ def workload_table(args):
 
     lines = [f"# Power and IR drop by workload, {args.layout}", ""]
     lines.append("Each workload was run through the sign-off's power and IR checks on its own, and the same activity "
-                 "was then split by unit. The SRAM figures rest on the macros' typical-only Liberty views and on the "
-                 "fixed power.macro_mw figure of each macro, so the totals and the IR drop are estimates. "
-                 "The worst node is the lowest VDD or highest VSS voltage of the whole grid.")
+                 "was then split by unit. The sign-off's total, on which its IR drop rests, adds the fixed "
+                 "power.macro_mw figure of each macro to the macros' typical-only Liberty power. The total by the "
+                 f"specification takes the sign-off's standard cells with {SRAM_ENABLED_MW:g} mW for each SRAM whose "
+                 f"ce_in toggles in the window and {SRAM_DISABLED_MW:g} mW for each other one. Both totals and the "
+                 "IR drop are estimates. The worst node is the lowest VDD or highest VSS voltage of the whole grid.")
     lines.append("")
     lines += table(("figure", *names), rows)
 
@@ -719,7 +761,8 @@ def workload_table(args):
     lines += ["## SRAM enables", ""]
     memories = sorted({memory for _, found, _ in runs for memory in found["enables"]})
     lines += table(("instance", *(f"{name} ce_in high (%)" for name in names)),
-                   [(memory, *(f"{100.0 * found['enables'].get(memory, {}).get('ce_in', (0, 0))[1]:.1f}"
+                   [(memory, *(f"{100.0 * found['enables'][memory]['ce_in'][1]:.1f}"
+                               if "ce_in" in found["enables"].get(memory, {}) else "-"
                                for _, found, _ in runs)) for memory in memories])
 
     lines += ["## Notes of the sign-off", ""]

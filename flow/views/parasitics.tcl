@@ -3,9 +3,10 @@ source $here/libraries.tcl
 source $here/layout.tcl
 
 # EXTRACTION
-# The platform's rules hold one model, so the max and min RC corners are one
-# extraction. The via resistances come from the platform's RC settings,
-# since the technology LEF has none.
+# The platform's rules hold one model, which serves the slow and the fast
+# corner alike, so this one extraction is written as both the max and the min
+# file. The via resistances come from the platform's RC settings, since the
+# technology LEF has none.
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
