@@ -129,7 +129,7 @@ The sign-off's mutant check passes on r13 at its bars (26 of 30 drawn over all m
    * - ``ncs_pss.sv``: bit 0 of ``LAST_READ`` inverted in the last-stage compare
      - The stage then ends one read early or late, which no bench case turns into a wrong metric.
    * - ``ncs_sram_256x128.sv``: a capture SRAM's enable stuck at 1
-     - An enabled SRAM that is neither read nor written changes no output.
+     - An enabled SRAM that is neither read nor written changes no output. The wrapper's check ``enable without an access`` would report it, but mutant runs are simulated without assertions. The sign-off fault ``sram_enable_idle`` ties the same enable high and shows that the check is live in the sign-off's bench runs.
    * - ``ncs_sync.sv``: a synchronizer's reset stuck at 0
      - The synchronizer flushes its stages within two cycles after reset, before any output is judged.
    * - ``ncs_sss_lane.sv``: ``seq_run && seq_odd`` inverted

@@ -64,6 +64,15 @@ scheme = "qualified"
 from = ["u_apb.bridge_write", "u_apb.bridge_addr", "u_apb.bridge_wdata", "u_regs.bridge_rdata", "u_regs.bridge_error"]
 reason = "transfer fields held stable while the synchronized request or acknowledge qualifies them"
 
+# FAULTS
+# The wrappers' enable check cannot fail as written, since the enable is the
+# access request itself, and mutants run without assertions. This fault ties a
+# capture SRAM's enable high to show the check live in the bench runs.
+[[fault]]
+name = "sram_enable_idle"
+patch = "tests/faults/sram_enable_idle.patch"
+fails = "bench"
+
 # POWER
 # Full load gives the activity, and the bump array feeds the grid. The source
 # points below are written by scripts/bumps.py from the final DEF.
