@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
+The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,28 @@ The plan was reviewed before any design work by three reads that had only the re
      - The winning lag of a weak, fading cell is taken from the last half-frame alone and can be 6 samples off, which costs RSRP.
      - None yet: the metric word has no room for the lag. Still open.
      - Listed as a known weakness in the PSS section of the plan.
+   * - R3-1
+     - low
+     - The FFT section's energy table did not match its own text: 218 complex products for 161 drained points and 62 last-stage points, and a sum stage of 200 bits a butterfly against 168 bits described.
+     - 223 products. The text names the index and buffer bits (4 an input) that make up the 200.
+     - Recount in the review's own script: agrees.
+   * - R3-2
+     - low
+     - The model checks the 20-bit sum of a middle-stage radix-8 output but not the 16 bits that the lane keeps, so an input that no window can produce gives a wrapped output in bits 18:3 while the model passes.
+     - The model checks every middle-stage radix-8 output against 16 bits, as it did for the load stage.
+     - FFT unit test and model tests pass with the check. The largest middle-stage output over 858 windows in the review's script was 20,995.
+   * - R3-3
+     - low
+     - A reset that leaves the two buffer selects alone and lands between a lane's last input and its completion leaves both selects on one buffer, so the first butterfly after it fills the buffer that the sum tree reads.
+     - Reset returns the filling buffer to 0 and the read buffer to 1.
+     - FFT unit test with resets in 160 cycles of a CRS transform: passes, and fails on the lane's buffer assertion when the selects are left out of the reset.
+   * - R3-4
+     - medium
+     - If input 0 of the next butterfly went straight into its buffer, it would overwrite a slot while the previous butterfly in that buffer drains its last output, in the cycle the next butterfly completes.
+     - Input 0 waits one cycle in the sum stage. Each lane asserts that its read buffer takes a write only at the edge where the read moves to the other buffer.
+     - FFT unit test and every bench run: pass. With input 0 written straight into its buffer, the unit test fails on that assertion.
+   * - R3-5
+     - medium
+     - The plan gave no timing budget for the path from a buffer slot through three adder levels and the output select to the multiplier operands.
+     - The path replaces the bank-to-operand path, which had 530 ps of slack at SS on r13.
+     - Routed layout r14: the flow's setup slack at SS is +10.0 ps over the whole block.

@@ -38,16 +38,25 @@ module ncs_fft (
 
   // CLOCK GATES
   logic unit_clock;
+  logic lane_clock;
   logic datapath_clock;
+  logic last_clock;
   logic unit_enable;
+  logic lane_enable;
   logic datapath_enable;
+  logic last_enable;
   logic port_read;
   logic read_delay;
 
   // A lane read in flight keeps the clock running, so its data arrive even if
   // sss_active falls right after lane_rd.
   assign unit_enable = reset | fft_start | fft_busy | fft_done | sss_active | lane_rd | port_read | read_delay;
-  assign datapath_enable = reset | fft_busy;
+  // The radix-8 lanes work in the load and middle stages, the last-stage
+  // registers in the last stage, and the multipliers in all but the last
+  // stage of a CRS transform, so each group has its own gate.
+  assign lane_enable = reset | (fft_busy & stage != STAGE_LAST);
+  assign datapath_enable = reset | (fft_busy & !(stage == STAGE_LAST & kind == KIND_CRS));
+  assign last_enable = reset | (fft_busy & stage == STAGE_LAST);
 
   ncs_clock_gate u_unit_gate (
     .clk         (clk),
@@ -56,11 +65,25 @@ module ncs_fft (
     .gclk        (unit_clock)
   );
 
+  ncs_clock_gate u_lane_gate (
+    .clk         (unit_clock),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gclk        (lane_clock)
+  );
+
   ncs_clock_gate u_datapath_gate (
     .clk         (unit_clock),
     .enable      (datapath_enable),
     .test_enable (scan_en),
     .gclk        (datapath_clock)
+  );
+
+  ncs_clock_gate u_last_gate (
+    .clk         (unit_clock),
+    .enable      (last_enable),
+    .test_enable (scan_en),
+    .gclk        (last_clock)
   );
 
   // SLOT COUNTER
@@ -367,7 +390,7 @@ module ncs_fft (
   logic signed [15:0] lane1_i;
   logic signed [15:0] lane1_q;
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge lane_clock) begin
     if (tag_valid[3] && tag_save[3]) begin
       saved_sample <= ring_rd_data[127:96];
     end
@@ -423,7 +446,7 @@ module ncs_fft (
   assign middle = stage == STAGE_MIDDLE;
 
   ncs_fft_radix8 u_lane0 (
-    .clk       (datapath_clock),
+    .clk       (lane_clock),
     .reset     (reset),
     .in_valid  (butterfly_valid),
     .in_index  (butterfly_index),
@@ -438,7 +461,7 @@ module ncs_fft (
   );
 
   ncs_fft_radix8 u_lane1 (
-    .clk       (datapath_clock),
+    .clk       (lane_clock),
     .reset     (reset),
     .in_valid  (butterfly_valid),
     .in_index  (butterfly_index),
@@ -545,7 +568,7 @@ module ncs_fft (
     .value_q (pss_q)
   );
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge last_clock) begin
     if (tag_valid[2] && stage == STAGE_LAST && tag_header[2]) begin
       header <= read_data;
     end
@@ -578,15 +601,33 @@ module ncs_fft (
   logic signed [15:0] next_b0_i;
   logic signed [15:0] next_b0_q;
 
+  // A drained point whose twiddle is W^0 skips the multiplier: its value loads
+  // only the pass registers, and the operands keep their last values.
   logic operand_load;
+  logic operand1_load;
+  logic trivial0;
+  logic trivial1;
 
   assign operand_load = drain_go || (last_valid && kind != KIND_CRS);
+  assign operand1_load = drain_go;
+  assign trivial0 = drain_go && exponent0 == 7'd0;
+  assign trivial1 = exponent1 == 7'd0;
+
+  logic               operand1_valid;
+  logic               operand0_bypass;
+  logic               operand1_bypass;
+  logic signed [15:0] pass0_i;
+  logic signed [15:0] pass0_q;
+  logic signed [15:0] pass1_i;
+  logic signed [15:0] pass1_q;
 
   always_ff @(posedge unit_clock) begin
     if (reset) begin
       operand_valid <= 1'b0;
+      operand1_valid <= 1'b0;
     end else begin
       operand_valid <= operand_load;
+      operand1_valid <= operand1_load;
     end
   end
 
@@ -616,6 +657,12 @@ module ncs_fft (
       operand_completes <= tag_completes[2];
       operand_point <= tag_index[2];
       operand_address <= middle ? {drain_pair, drain_index} : {drain_index, drain_pair};
+      operand0_bypass <= trivial0;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
+    if (operand_load && !trivial0) begin
       a0_i <= next_a0_i;
       a0_q <= next_a0_q;
       b0_i <= next_b0_i;
@@ -624,6 +671,24 @@ module ncs_fft (
       a0_q_copy <= next_a0_q;
       b0_i_copy <= next_b0_i;
       b0_q_copy <= next_b0_q;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
+    if (trivial0) begin
+      pass0_i <= bank0_i;
+      pass0_q <= bank0_q;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
+    if (operand1_load) begin
+      operand1_bypass <= trivial1;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
+    if (operand1_load && !trivial1) begin
       a1_i <= bank1_i;
       a1_q <= bank1_q;
       b1_i <= twiddle1_cos;
@@ -632,6 +697,13 @@ module ncs_fft (
       a1_q_copy <= bank1_q;
       b1_i_copy <= twiddle1_cos;
       b1_q_copy <= twiddle1_sin;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
+    if (operand1_load && trivial1) begin
+      pass1_i <= bank1_i;
+      pass1_q <= bank1_q;
     end
   end
 
@@ -658,13 +730,16 @@ module ncs_fft (
     .b_q         (b0_q),
     .b_q_copy    (b0_q_copy),
     .short_shift (operand_last),
+    .bypass      (operand0_bypass),
+    .pass_i      (pass0_i),
+    .pass_q      (pass0_q),
     .product_i   (product0_i),
     .product_q   (product0_q)
   );
 
   ncs_fft_multiplier u_multiplier1 (
     .clk         (datapath_clock),
-    .enable      (operand_valid),
+    .enable      (operand1_valid),
     .a_i         (a1_i),
     .a_i_copy    (a1_i_copy),
     .a_q         (a1_q),
@@ -674,6 +749,9 @@ module ncs_fft (
     .b_q         (b1_q),
     .b_q_copy    (b1_q_copy),
     .short_shift (1'b0),
+    .bypass      (operand1_bypass),
+    .pass_i      (pass1_i),
+    .pass_q      (pass1_q),
     .product_i   (product1_i),
     .product_q   (product1_q)
   );
@@ -715,7 +793,7 @@ module ncs_fft (
     end
   end
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge last_clock) begin
     if (multiplied_valid && multiplied_last) begin
       result_completes <= multiplied_completes;
       result_point <= multiplied_point;
@@ -746,7 +824,7 @@ module ncs_fft (
     endcase
   end
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge last_clock) begin
     if (result_valid) begin
       packed_points <= (kind == KIND_SSS) ? x_word[47:0] : {16'd0, h_word[63:32]};
     end
@@ -782,7 +860,7 @@ module ncs_fft (
     end
   end
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge last_clock) begin
     if (last_valid && kind == KIND_CRS) begin
       crs_index <= tag_index[2];
       crs_i <= point_i;
@@ -796,6 +874,7 @@ module ncs_fft (
                    && !butterfly_complete
                    && drain_count == 4'd0
                    && !operand_valid
+                   && !operand1_valid
                    && !multiplied_valid
                    && !result_valid;
 

@@ -115,8 +115,8 @@ Arithmetic
 
 The model ``model/ncs_model/fft.py`` is bit exact. Every right shift below rounds half up (add half an LSB, then shift arithmetically).
 
-- A radix-8 lane accumulates its eight inputs into eight 20-bit accumulators. Input m enters output k rotated by W8^(mk). The rotations by odd multiples of 45 degrees use s = (I + Q) / sqrt(2) and d = (Q - I) / sqrt(2), each the 17-bit result of multiplying by 46341 and shifting right by 16. Every other rotation is a choice of I, Q, s or d with a sign.
-- The accumulators start at the rounding constant, and the sum is shifted right by 4 in the load stage and by 3 in the middle stage.
+- A radix-8 lane gives output k the sum of its eight inputs, input m rotated by W8^(mk). The rotations by odd multiples of 45 degrees use s = (I + Q) / sqrt(2) and d = (Q - I) / sqrt(2) of the input, each the 17-bit result of multiplying by 46341 and shifting right by 16. Every other rotation is a choice of I, Q, s or d with a sign. Only odd inputs meet odd multiples, at odd k, so s and d are formed for inputs 1, 3, 5 and 7 alone.
+- The sum starts at the rounding constant and is shifted right by 4 in the load stage and by 3 in the middle stage. It is formed in any order (see Radix-8 lanes), since integer sums are exact, and kept modulo 2^20, since the shifted output uses bits 19:3 at most.
 - Twiddles are cos and sin of 2 pi e / 128 rounded to Q14, so W^0 is exactly 16,384. The multiplier forms a conj(b) and shifts the product right by 14.
 - The last stage shifts z0 + z1 or z0 - z1 right by 1, so Y(k) is the DFT of the window divided by 256.
 - The PSS sequences d_u(n) of TS 36.211 section 6.11.1.1 are quantized to I and Q of 9 bits, round(255 cos) and round(255 sin), in a 186-entry table. H(n) = Y(n) conj(P(n)) shifted right by 8.
@@ -136,6 +136,60 @@ The shifts are fixed and chosen so that no 16-bit input can overflow a stored va
 The model checks every stored value against its width. Full-scale random windows and full-scale sign patterns that maximize one bin reach at most 20,857 in the model. The overall gain of 1/256 is the smallest power of two that is safe for a 128-point window of full-scale complex samples.
 
 For a cell of rms amplitude 2,000 (the default of the test scenarios), Y has a magnitude of about 120 on a PSS or SSS subcarrier and X one of about 55, so X saturates for cells about 6 dB stronger. Saturation keeps the sign, which is what the lane correlation mostly uses. Against the exact DFT divided by 256, Y is within 1.5 LSB.
+
+Radix-8 lanes
+~~~~~~~~~~~~~
+
+Each lane holds two input buffers of eight inputs and four rotated inputs (s and d of inputs 1, 3, 5 and 7). Inputs 1 to 7 are written into the filling buffer as they arrive. Input 0 and the rotated inputs are written one cycle later from the sum stage, which holds input 0, I + Q and Q - I of each odd input, and the index and buffer of every input (4 bits). Input 0 waits because the next butterfly's input 0 can arrive while the previous butterfly in that buffer still drains its last output. After input 7 the other buffer fills, and once the butterfly completes the sum tree reads the full one. Every buffer slot therefore loads once a butterfly, and the sum tree sees a still buffer while it is read. A reset returns the filling buffer to 0 and the read buffer to 1, so a reset that lands between a butterfly's last input and its completion leaves no buffer both filled and read.
+
+The sum tree is a radix-2 cubed split of the 8-point DFT in which the 45-degree rotations stay on the inputs, so every output holds exactly the terms of the model:
+
+- The first level forms x0 + x4 and x0 - x4 (each with the rounding constant), x2 + x6, x2 - x6, x1 + x5, x3 + x7, z1 - z5 and z3 - z7, with z = s + jd the rotated input.
+- The second level forms the 4-point DFT E(k) of the even inputs at k = 0 to 3, the 4-point DFT of the plain odd inputs at k = 0 and 2, and that of the rotated odd inputs at k = 1 and 3.
+- Output k is E(k mod 4) plus the odd part at k mod 4 rotated by W8^k for even k, or by W8^(k - 1) for odd k, whose first 45 degrees the rotated inputs carry. Both rotations are multiples of 90 degrees.
+
+The first two levels (32 adders of 20 bits) settle once per butterfly, when the read moves to the full buffer. The last level (2 adders) is selected by the drain's output index and settles once per drained word. The path from a buffer slot through the buffer select, the three adder levels and the output select to a multiplier operand is a single-cycle path. It replaces the bank-to-operand path of 1.0, which had 530 ps of slack at SS on r13.
+
+Multipliers
+~~~~~~~~~~~
+
+The drain feeds both multipliers with one output of each lane and its twiddle. A twiddle W^0 gives the operand itself, exactly, because W^0 is 16,384 in Q14. Such a point loads only a pass register in each of the two pipeline stages, and the operand and partial-product registers keep their values, so the multiplier arrays do not switch. Of the 256 drained points of a transform, 95 have the twiddle W^0: in the load stage the first output of every butterfly and every output of lane 0's first butterfly (23), in the middle stage every output of lane 0 and the first output of each lane 1 butterfly (72). Multiplier 1 works only for drained points; in the last stage only multiplier 0 loads.
+
+Datapath energy
+~~~~~~~~~~~~~~~
+
+Register bits loaded per transform by the groups that the lanes and the multipliers changed, counted from the schedule above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 (accumulating lanes)
+     - 1.1 (buffered lanes)
+   * - radix-8 lanes, 32 butterflies
+     - 125,440 (sum and rotation stages 1,104, accumulators 2,560 and bank 256 a butterfly)
+     - 18,944 (sum stage 200 and buffer slots 392 a butterfly)
+   * - multiplier operands, 128 drains
+     - 34,688
+     - 25,824
+   * - partial products and product pipeline, 128 drains
+     - 52,352
+     - 36,933
+   * - last-stage operands and products, PSS and SSS only (62 points)
+     - 42,160
+     - 22,134
+   * - sum for a CRS transform
+     - 212,480
+     - 81,701
+   * - sum for a PSS or SSS transform
+     - 254,640
+     - 103,835
+
+The other registers of the unit (read tags, port registers, read data, last-stage results, CRS outputs) load as before. Per transform the lanes perform 1,536 additions of 20 bits instead of 4,096 and 256 rotations by 46341 instead of 512, and the multipliers 161 complex products instead of 256 (223 instead of 380 with the 62 last-stage points of a PSS or SSS transform, since multiplier 1 no longer runs there).
+
+On the 1.0 layout (r13) the FFT drew 3.63 mW of standard-cell power over the 3,287 ns of the ``measure`` window, which holds eight CRS transforms, so 1.49 nJ a transform. Of that the two radix-8 lanes took 0.67 nJ (registers and their clock 0.36 nJ, logic 0.30 nJ), and the multipliers with their operands 0.39 nJ. We estimated the change from the counts above: the lanes' registers and clock fall with their loads by 85% and their logic with the additions by 60%, about 0.49 nJ less, and the multipliers fall with their work by about 35%, about 0.14 nJ less. That gives about 0.87 nJ a CRS transform, 42% below 1.0. The measured figures of each layout are in the release records.
+
+Registers of the changed groups: 1,438 in the two 1.0 lanes against 1,716 in the buffered lanes, and 132 more pass and flag registers at the multipliers.
 
 Schedule
 ~~~~~~~~
@@ -166,14 +220,14 @@ A 2-bit slot counter runs whenever the unit is clocked. ``lane_slot`` is high in
      - 301
      - 264
    * - cycles from ``fft_start`` to ``fft_done``
-     - 412 to 439
-     - 468 to 469
+     - 411 to 439
+     - 467 to 469
      - 380 to 382
 
-The last stage reads each needed word once per output point. A CRS transform reads the nine words that carry two of its subcarriers (bins 28 to 36 and 92 to 100) twice, so it streams one subcarrier per read, in k order. The cycle counts are from the unit test and depend on the sample phase of ``fft_offset``. A PSS, an SSS and a CRS transform take at most 1,290 cycles together, which is 63% of a 2,048-cycle SSS sweep at 32 lanes and 78% of one at 40 lanes. At 48 lanes (1,344 cycles) the sum still fits but leaves no room for scheduling gaps.
+The last stage reads each needed word once per output point. A CRS transform reads the nine words that carry two of its subcarriers (bins 28 to 36 and 92 to 100) twice, so it streams one subcarrier per read, in k order. The cycle counts are from the unit test and depend on the sample phase of ``fft_offset`` and on the slot phase at the start. The buffered lanes of 1.1 left them as they were. A PSS, an SSS and a CRS transform take at most 1,290 cycles together, which is 63% of a 2,048-cycle SSS sweep at 32 lanes and 78% of one at 40 lanes. At 48 lanes (1,344 cycles) the sum still fits but leaves no room for scheduling gaps.
 
 - The load stage reads one ring word per pair of samples. When the pair straddles two ring words (sample phase 3) it reads both and keeps sample 3 of the first. After 15 consecutive ``ring_rd`` cycles it leaves one cycle free for the capture writer.
-- Each radix-8 lane has an output bank, so the next butterfly accumulates while the previous one drains. The bank drains one word per cycle, except in phase 3, whose write would land in the lanes' cycle. The read that finishes a butterfly waits until the bank is sure to be empty when the butterfly completes.
+- Each radix-8 lane has two input buffers, so the next butterfly fills one while the previous one drains from the other. A butterfly drains one word per cycle, except in phase 3, whose write would land in the lanes' cycle. The read that finishes a butterfly waits until the previous butterfly is sure to have drained when it completes.
 - The last stage issues a read that finishes an H or X word only where its write, 6 cycles later, misses the lanes' cycle.
 - Stages do not overlap. Each starts when the previous one has written its last word.
 
@@ -196,9 +250,9 @@ Latencies
      - data in the read register
      - 2
    * - last input of a butterfly in its input register
-     - its outputs in the bank
+     - its outputs ready to drain
      - 3
-   * - drain of one bank entry
+   * - drain of one output
      - its SRAM write
      - 3
    * - last-stage read access
@@ -219,16 +273,17 @@ The unit asserts in simulation:
 - No CRS transform comes between a PSS transform and its SSS transform, and no SSS transform comes without a PSS transform before it since reset.
 - No FFT write is due in the cycle that belongs to the lanes.
 - ``lane_rd`` comes only in the cycle after ``lane_slot``.
-- No radix-8 output bank is overwritten before it has drained.
+- No radix-8 butterfly completes before the previous one has drained.
+- No input buffer of a radix-8 lane is written while the sum tree reads it, except at the edge where the read moves to the other buffer.
 
 The SRAM wrapper asserts that the macro is enabled only in a cycle with an access.
 
 Clocks and reset
 ~~~~~~~~~~~~~~~~
 
-The level-1 gate runs the whole unit while ``reset``, ``fft_start``, ``fft_busy``, ``fft_done`` or ``sss_active`` is high, and while a lane read is in flight. The level-2 gate on the butterfly datapath (both radix-8 lanes, the multipliers and the last-stage registers) runs only while ``reset`` or ``fft_busy`` is high. Both take ``scan_en`` as their test enable. Inside the datapath every pipeline register loads only behind its valid flag: the read tags, the radix-8 input sums and rotations, the multiplier operands and partial products, and the last-stage results. Synthesis gives each such group its own clock gate, so in the cycles between drained words and between last-stage points the multipliers see neither a clock edge nor a new operand. A reset ends any transform at once, clears the flags and the H ownership state, and a start is accepted in the first cycle after it. The SRAM contents survive a reset.
+The level-1 gate runs the whole unit while ``reset``, ``fft_start``, ``fft_busy``, ``fft_done`` or ``sss_active`` is high, and while a lane read is in flight. Three level-2 gates divide the datapath by stage. The lane gate runs both radix-8 lanes while ``fft_busy`` is high in the load and middle stages, the multiplier gate runs the operands, pass registers and multipliers while ``fft_busy`` is high except in the last stage of a CRS transform, and the last-stage gate runs the H, X and CRS output registers in the last stage. Each also runs during ``reset``. All take ``scan_en`` as their test enable. Inside the datapath every pipeline register loads only behind its valid flag: the read tags, the radix-8 input sums and buffer slots, the multiplier operands, pass registers and partial products, and the last-stage results. Synthesis gives each such group its own clock gate, so in the cycles between drained words and between last-stage points the multipliers see neither a clock edge nor a new operand. A reset ends any transform at once, clears the flags and the H ownership state, and a start is accepted in the first cycle after it. The SRAM contents survive a reset.
 
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/fft/run.py`` builds a SystemVerilog bench with Verilator and compares every H word, X word and CRS subcarrier with the model. It runs full-scale random rings at every sample phase, a full-scale sign pattern, a reset in mid-transform followed by a start in the first cycle after it, and one LTE cell (NID 301), whose X gives the right SSS hypothesis. A lane reader reads X words in lane slots during the transforms and checks them, and a ring responder returns data exactly 3 cycles after ``ring_rd`` with random data in every other cycle. It checks the 16-cycle ring gap, the CRS stream timing and the cycle counts above. Four-state simulation and gate-level runs are left to the top-level bench.
+``tests/unit/fft/run.py`` builds a SystemVerilog bench with Verilator and compares every H word, X word and CRS subcarrier with the model. It runs full-scale random rings at every sample phase, a full-scale sign pattern, a reset in mid-transform followed by a start in the first cycle after it, resets in 160 different cycles of a CRS transform (some between a lane's last input and its completion), and one LTE cell (NID 301), whose X gives the right SSS hypothesis. A lane reader reads X words in lane slots during the transforms and checks them, and a ring responder returns data exactly 3 cycles after ``ring_rd`` with random data in every other cycle. It checks the 16-cycle ring gap, the CRS stream timing and the cycle counts above. Four-state simulation and gate-level runs are left to the top-level bench.

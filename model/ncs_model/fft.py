@@ -122,6 +122,8 @@ def middle_stage(words):
         for lane in range(2):
             outputs = radix8([words[8 * block + m][lane] for m in range(8)], SECOND_SHIFT)
             for j, value in enumerate(outputs):
+                for part in value:
+                    _check_range(part, SAMPLE_BITS, "middle stage sum")
                 point = multiply_conjugate(value, twiddle(8 * j * lane), TWIDDLE_SHIFT)
                 for part in point:
                     _check_range(part, SAMPLE_BITS, "middle stage output")

@@ -121,6 +121,12 @@ def build_script():
     script.start(SSS, 131, xbuf=0)
     script.start(CRS, 256)
 
+    # Resets in every cycle of 80 in the load stage and 80 in the middle stage,
+    # so that some land between a lane's last input and its completion
+    for delay in list(range(60, 140)) + list(range(180, 260)):
+        script.reset_during(CRS, 256, 0, delay)
+        script.start(CRS, 256)
+
     # Reset in mid-transform, then a start in the first cycle after it
     script.reset_during(PSS, 834, 0, 150)
     script.start(PSS, 834, root=0)
