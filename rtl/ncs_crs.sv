@@ -111,8 +111,10 @@ module ncs_crs (
 
   assign pipeline_empty = !(|stream_valid) && !(|job_valid) && !job_active;
 
-  assign unit_enable = reset | crs_start | crs_symbol | crs_finish | crs_valid | crs_busy | crs_done
-                     | finish_pending | !pipeline_empty;
+  // While the unit waits in STREAM for the FFT's first subcarrier, nothing
+  // below the unit gate changes until crs_valid, so the gate stays shut.
+  assign unit_enable = reset | crs_start | crs_symbol | crs_finish | crs_valid | (crs_busy & state != STREAM)
+                     | crs_done | finish_pending | !pipeline_empty;
   assign datapath_enable = reset | crs_start | crs_valid | !pipeline_empty
                          | (state == DIVIDE) | (state == DIVIDE_WAIT) | (state == NORMALIZE);
   assign buffer_enable = reset | pilot_valid[3];
@@ -344,16 +346,22 @@ module ncs_crs (
   end
 
   // STAGE 0: OPERANDS
+  // Each stage loads only behind its valid flag, and the descramble stages
+  // only for pilots, one subcarrier in six.
   always_ff @(posedge clk_datapath) begin
     if (job_active) begin
       stage0_i <= buffer_i[job_buffer][job_index];
       stage0_q <= buffer_q[job_buffer][job_index];
-    end else begin
+    end else if (accept) begin
       stage0_i <= 18'(signed'(crs_i));
       stage0_q <= 18'(signed'(crs_q));
     end
-    stage0_index <= crs_index;
-    stage0_double <= job_active && job_double;
+    if (job_active || accept) begin
+      stage0_double <= job_active && job_double;
+    end
+    if (accept) begin
+      stage0_index <= crs_index;
+    end
   end
 
   // STAGE 1: MAGNITUDE AND PILOT DECODE
@@ -376,6 +384,7 @@ module ncs_crs (
   logic        [1:0]  stage1_real_carry;
   logic        [1:0]  stage1_imaginary_carry;
   logic        [3:0]  stage1_pilot;
+  logic               stage0_pilot;
 
   assign magnitude_i = stage0_i[17] ? 18'(-stage0_i) : 18'(stage0_i);
   assign magnitude_q = stage0_q[17] ? 18'(-stage0_q) : 18'(stage0_q);
@@ -385,16 +394,25 @@ module ncs_crs (
   assign wide_i = stage0_i[16:0];
   assign wide_q = stage0_q[16:0];
 
+  assign stage0_pilot = stream_valid[0] && (stage0_index % 7'd6 == 7'(symbol_offset));
+
   always_ff @(posedge clk_datapath) begin
-    stage1_magnitude_i <= stage0_double ? {magnitude_i[16:0], 1'b0} : magnitude_i;
-    stage1_magnitude_q <= stage0_double ? {magnitude_q[16:0], 1'b0} : magnitude_q;
-    stage1_real_first <= wide_i ^ {17{negate_real}};
-    stage1_real_second <= wide_q ^ {17{negate_imaginary}};
-    stage1_imaginary_first <= wide_q ^ {17{negate_real}};
-    stage1_imaginary_second <= wide_i ^ {17{!negate_imaginary}};
-    stage1_real_carry <= 2'(negate_real) + 2'(negate_imaginary);
-    stage1_imaginary_carry <= 2'(negate_real) + 2'(!negate_imaginary);
-    stage1_pilot <= pilot_number;
+    if (stream_valid[0] || job_valid[0]) begin
+      stage1_magnitude_i <= stage0_double ? {magnitude_i[16:0], 1'b0} : magnitude_i;
+      stage1_magnitude_q <= stage0_double ? {magnitude_q[16:0], 1'b0} : magnitude_q;
+    end
+  end
+
+  always_ff @(posedge clk_datapath) begin
+    if (stage0_pilot) begin
+      stage1_real_first <= wide_i ^ {17{negate_real}};
+      stage1_real_second <= wide_q ^ {17{negate_imaginary}};
+      stage1_imaginary_first <= wide_q ^ {17{negate_real}};
+      stage1_imaginary_second <= wide_i ^ {17{!negate_imaginary}};
+      stage1_real_carry <= 2'(negate_real) + 2'(negate_imaginary);
+      stage1_imaginary_carry <= 2'(negate_real) + 2'(!negate_imaginary);
+      stage1_pilot <= pilot_number;
+    end
   end
 
   // STAGE 2: DESCRAMBLE
@@ -404,25 +422,37 @@ module ncs_crs (
   logic        [3:0]  stage2_pilot;
 
   always_ff @(posedge clk_datapath) begin
-    stage2_i <= stage1_real_first + stage1_real_second + 17'(stage1_real_carry);
-    stage2_q <= stage1_imaginary_first + stage1_imaginary_second + 17'(stage1_imaginary_carry);
-    stage2_pilot <= stage1_pilot;
+    if (pilot_valid[1]) begin
+      stage2_i <= stage1_real_first + stage1_real_second + 17'(stage1_real_carry);
+      stage2_q <= stage1_imaginary_first + stage1_imaginary_second + 17'(stage1_imaginary_carry);
+      stage2_pilot <= stage1_pilot;
+    end
   end
 
   // STAGES 2 AND 3: SQUARES
   logic [35:0] square_i;
   logic [35:0] square_q;
 
+  logic square_first;
+  logic square_second;
+
+  assign square_first = stream_valid[1] || job_valid[1];
+  assign square_second = stream_valid[2] || job_valid[2];
+
   ncs_crs_square u_square_i (
-    .clk    (clk_datapath),
-    .value  (stage1_magnitude_i),
-    .square (square_i)
+    .clk           (clk_datapath),
+    .enable_first  (square_first),
+    .enable_second (square_second),
+    .value         (stage1_magnitude_i),
+    .square        (square_i)
   );
 
   ncs_crs_square u_square_q (
-    .clk    (clk_datapath),
-    .value  (stage1_magnitude_q),
-    .square (square_q)
+    .clk           (clk_datapath),
+    .enable_first  (square_first),
+    .enable_second (square_second),
+    .value         (stage1_magnitude_q),
+    .square        (square_q)
   );
 
   // STAGE 3: BUFFER READ
@@ -433,11 +463,13 @@ module ncs_crs (
   logic        [3:0]  stage3_pilot;
 
   always_ff @(posedge clk_datapath) begin
-    stage3_old_i <= buffer_i[symbol_buffer][stage2_pilot];
-    stage3_old_q <= buffer_q[symbol_buffer][stage2_pilot];
-    stage3_i <= stage2_i;
-    stage3_q <= stage2_q;
-    stage3_pilot <= stage2_pilot;
+    if (pilot_valid[2]) begin
+      stage3_old_i <= buffer_i[symbol_buffer][stage2_pilot];
+      stage3_old_q <= buffer_q[symbol_buffer][stage2_pilot];
+      stage3_i <= stage2_i;
+      stage3_q <= stage2_q;
+      stage3_pilot <= stage2_pilot;
+    end
   end
 
   // PILOT BUFFERS
@@ -457,7 +489,9 @@ module ncs_crs (
   logic [35:0] stage4_power;
 
   always_ff @(posedge clk_datapath) begin
-    stage4_power <= square_i + square_q;
+    if (stream_valid[3] || job_valid[3]) begin
+      stage4_power <= square_i + square_q;
+    end
   end
 
   // STAGES 5 AND 6: ACCUMULATORS
@@ -473,9 +507,11 @@ module ncs_crs (
   assign total_low_next = {1'b0, total_low} + {1'b0, stage4_power[20:0]};
 
   always_ff @(posedge clk_datapath) begin
-    stage5_power_high <= stage4_power[35:21];
-    pilot_carry <= pilot_low_next[21];
-    total_carry <= total_low_next[21];
+    if (stream_valid[4] || job_valid[4]) begin
+      stage5_power_high <= stage4_power[35:21];
+      pilot_carry <= pilot_low_next[21];
+      total_carry <= total_low_next[21];
+    end
   end
 
   // DIVISION

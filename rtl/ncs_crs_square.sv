@@ -1,6 +1,8 @@
 // Square of an 18-bit magnitude in two pipeline stages.
 module ncs_crs_square (
   input  logic        clk,
+  input  logic        enable_first,
+  input  logic        enable_second,
   input  logic [17:0] value,
   output logic [35:0] square
 );
@@ -22,20 +24,24 @@ module ncs_crs_square (
   assign low = value[5:0];
 
   always_ff @(posedge clk) begin
-    high_square <= high * high;
-    middle_square <= middle * middle;
-    low_square <= low * low;
-    high_middle <= high * middle;
-    high_low <= high * low;
-    middle_low <= middle * low;
+    if (enable_first) begin
+      high_square <= high * high;
+      middle_square <= middle * middle;
+      low_square <= low * low;
+      high_middle <= high * middle;
+      high_low <= high * low;
+      middle_low <= middle * low;
+    end
   end
 
   // SUM
   always_ff @(posedge clk) begin
-    square <= {high_square, middle_square, low_square}
-            + ({24'd0, high_middle} << 19)
-            + ({24'd0, high_low} << 13)
-            + ({24'd0, middle_low} << 7);
+    if (enable_second) begin
+      square <= {high_square, middle_square, low_square}
+              + ({24'd0, high_middle} << 19)
+              + ({24'd0, high_low} << 13)
+              + ({24'd0, middle_low} << 7);
+    end
   end
 
 endmodule

@@ -215,13 +215,17 @@ synchronous reset reaches every register.
 Gate                Level Registers                                      Enable besides ``reset``
 =================== ===== ============================================== ===========================================================
 ``u_gate_unit``     1     control, counts, pipeline flags, sequence      ``crs_start``, ``crs_symbol``, ``crs_finish``, ``crs_valid``,
-                                                                         ``crs_busy``, ``crs_done``, a held finish, a pipeline flag
+                                                                         ``crs_busy`` outside ``STREAM``, ``crs_done``, a held finish,
+                                                                         a pipeline flag
 ``u_gate_datapath`` 2     pipeline, sums, divider, results               ``crs_start``, ``crs_valid``, a pipeline flag, the division
 ``u_gate_buffer``   2     pilot buffers                                  a pilot write in stage 3
 =================== ===== ============================================== ===========================================================
 
-While the unit waits for a stream only the level 1 gate is open. Once idle,
-all three gates are closed.
+While the unit waits in ``STREAM`` for the FFT's first subcarrier,
+all three gates are closed, since only ``crs_valid``
+can change a register then. Once idle, all three gates are closed. Inside the
+datapath each pipeline stage loads only behind its valid flag, and the
+descramble stages only for pilots.
 
 Reset and misuse
 ----------------
