@@ -17,6 +17,7 @@ module ncs_capture (
   output logic [15:0]  rot_q,
   output logic         rot_subframe,
   output logic [23:0]  rot_time,
+  input  logic         rot_request,     // the PSS correlator takes derotated samples
   input  logic         ring_rd,
   input  logic [9:0]   ring_rd_addr,
   output logic [127:0] ring_rd_data
@@ -121,7 +122,9 @@ module ncs_capture (
 
   // SAMPLE COUNTER AND ARMING
   assign start_match = waiting & (sample_time == start_time);
-  assign rotate_start = accepted & (~waiting | start_match);
+  // A sample is derotated only for a consumer: the capture window, or the PSS
+  // correlator while a search starts or runs.
+  assign rotate_start = accepted & (start_match | (~waiting & (capturing | rot_request)));
   assign cap_busy = waiting | capturing;
 
   always_ff @(posedge unit_clock) begin

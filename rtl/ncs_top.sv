@@ -187,6 +187,7 @@ module ncs_top #(
     .rot_q          (rot_q),
     .rot_subframe   (rot_subframe),
     .rot_time       (rot_time),
+    .rot_request    (search_start | search_busy),
     .ring_rd        (ring_rd),
     .ring_rd_addr   (ring_rd_addr),
     .ring_rd_data   (ring_rd_data)

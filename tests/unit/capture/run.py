@@ -24,7 +24,7 @@ SOURCES = [
 ]
 
 # BENCH COMMANDS
-END, CFO, SAMPLE, ARM, READ, IDLE, WAIT_DONE, CHECK_TIME, RESET = range(9)
+END, CFO, SAMPLE, ARM, READ, IDLE, WAIT_DONE, CHECK_TIME, RESET, REQUEST = range(10)
 MIN_SPACING = 40
 READ_BURST = 15
 
@@ -42,6 +42,7 @@ class Script:
         self.start = None
         self.window = None
         self.ring = {}
+        self.requested = True
 
     def command(self, *fields):
         self.lines.append(" ".join(str(field) for field in fields))
@@ -66,7 +67,7 @@ class Script:
         if self.waiting and t == self.start:
             self.waiting = False
             self.window = []
-        if self.waiting:
+        if self.waiting or (self.window is None and not self.requested):
             return
         rot = capture.derotate(np.array([iq]), self.cfo, t)[0]
         self.rot.append((int(rot[0]), int(rot[1]), subframe, t))
@@ -77,6 +78,10 @@ class Script:
                 self.ring[word_index] = capture.ring_words(self.window[-capture.SAMPLES_PER_WORD:])[0]
             if len(self.window) == capture.WINDOW_SAMPLES:
                 self.window = None
+
+    def request(self, on):
+        self.command(REQUEST, int(on))
+        self.requested = on
 
     def arm(self, start):
         self.command(ARM, start)
@@ -150,6 +155,17 @@ def build_script(seed):
         script.sample()
     script.command(CHECK_TIME, script.time)
     capture_with_reads(script, 80, [script.cfo, int(script.rng.integers(-32768, 32768))])
+
+    # No derotation without a consumer, but for the capture window
+    script.request(False)
+    for _ in range(20):
+        script.sample()
+    capture_with_reads(script, 30, [script.cfo, script.cfo])
+    for _ in range(20):
+        script.sample()
+    script.request(True)
+    for _ in range(5):
+        script.sample()
 
     # Whole ring through the read port
     script.read_burst(list(range(960)))

@@ -13,6 +13,7 @@ module tb_capture;
   localparam int WAIT_DONE = 6;
   localparam int CHECK_TIME = 7;
   localparam int RESET = 8;
+  localparam int REQUEST = 9;
 
   logic         clk = 1'b0;
   logic         reset;
@@ -26,6 +27,7 @@ module tb_capture;
   logic         cap_done;
   logic [23:0]  sample_time;
   logic         rot_valid;
+  logic         rot_request;
   logic [15:0]  rot_i;
   logic [15:0]  rot_q;
   logic         rot_subframe;
@@ -65,6 +67,7 @@ module tb_capture;
     .rot_q          (rot_q),
     .rot_subframe   (rot_subframe),
     .rot_time       (rot_time),
+    .rot_request    (rot_request),
     .ring_rd        (ring_rd),
     .ring_rd_addr   (ring_rd_addr),
     .ring_rd_data   (ring_rd_data)
@@ -151,6 +154,7 @@ module tb_capture;
     cfo_step = '0;
     cap_arm = 1'b0;
     cap_start_time = '0;
+    rot_request = 1'b1;
     ring_rd = 1'b0;
     ring_rd_addr = '0;
     expected_data = '0;
@@ -197,6 +201,10 @@ module tb_capture;
           @(negedge clk);
           ring_rd = 1'b0;
           ring_rd_addr = $urandom;
+        end
+        REQUEST: begin
+          void'($fscanf(command_file, "%d", argument[0]));
+          rot_request = argument[0][0];
         end
         IDLE: begin
           void'($fscanf(command_file, "%d", argument[0]));
