@@ -138,6 +138,7 @@ module ncs_sched (
   logic gate_enable;
   logic pulses;
   logic capture_wait;
+  logic event_wait;
   logic port_active;
   logic align_busy;
 
@@ -281,11 +282,13 @@ module ncs_sched (
   logic        launch;
   logic        sweep_end;
   logic        result_taken;
+  logic        window_clear;
 
   // CELL MEASUREMENT
   logic        cell_load;
   logic        cell_release;
   logic        cell_finish;
+  logic        cell_lookup;
   logic        cell_active;
   logic [5:0]  cell_context;
   logic [11:0] cell_offset;
@@ -364,8 +367,17 @@ module ncs_sched (
   // The gate stays shut while a job only waits for its capture window, and
   // cap_done opens it again. Idle power is spent in this state.
   assign capture_wait = (state == ST_CAPTURE);
-  assign gate_enable = reset | cmd_valid | ctx_req | (job_active & !capture_wait) | port_active | align_busy | pulses
-                     | cap_done | search_done | fft_done | sss_done | crs_done;
+
+  // The gate is also shut in the cycles of ST_RUN in which no branch can fire,
+  // no CRS symbol is looked up and no sweep is handed over, so that only
+  // fft_done, sss_done or crs_done can move the job on. A falling busy input
+  // lets a transform, a sweep or crs_finish start without a done pulse, so the
+  // busy inputs take part through issue_any, cell_finish, launch and sweep_end.
+  assign event_wait = (state == ST_RUN) && !issue_any && !result_valid && !cell_finish && !cell_result
+                    && (cell_active || !(|cell_set)) && (next_valid || share_done) && !(|report_set)
+                    && !window_clear && !cell_lookup && !launch && !sweep_end;
+  assign gate_enable = reset | cmd_valid | ctx_req | (job_active & !capture_wait & !event_wait) | port_active
+                     | align_busy | pulses | cap_done | search_done | fft_done | sss_done | crs_done;
 
   ncs_clock_gate u_gate (
     .clk         (clk),
@@ -551,6 +563,8 @@ module ncs_sched (
     .index  (scan_index_next)
   );
 
+  // The scan result can go stale while the gate is shut for an event. Every
+  // state that reads it is entered through a cycle that loads it again.
   always_ff @(posedge gclk) begin
     scan_any <= scan_any_next;
     scan_index <= scan_index_next;
@@ -690,6 +704,7 @@ module ncs_sched (
   end
 
   assign cell_all_issued = cell_active && (cell_index == 4'd12) && !cell_ready;
+  assign cell_lookup = cell_active && !cell_ready && (cell_index != 4'd12);
 
   always_ff @(posedge gclk) begin
     if (reset) begin
@@ -713,7 +728,7 @@ module ncs_sched (
       if (issue_crs) begin
         cell_ready <= 1'b0;
         cell_count <= cell_count + 4'd1;
-      end else if (cell_active && !cell_ready && cell_index != 4'd12) begin
+      end else if (cell_lookup) begin
         cell_index <= cell_index + 4'd1;
         if (candidate_inside) begin
           cell_seen <= cell_seen + 4'd1;
@@ -1091,8 +1106,7 @@ module ncs_sched (
           end else if ((|report_set) && !report_full && !report_push_q) begin
             scan_select <= SELECT_REPORT;
             state <= ST_REPORT_WAIT;
-          end else if (!next_valid && !pss_loaded && !fft_open && !pending_valid && !running_valid
-                       && !tail_valid && !cell_active && !(|cell_set) && !(|report_set)) begin
+          end else if (window_clear) begin
             state <= ST_NEXT;
           end
         end
@@ -1252,6 +1266,8 @@ module ncs_sched (
                      && crs_free && !cell_finish_sent;
   assign cell_release = (state == ST_MEASURE_UPDATE) && port_done;
   assign result_taken = (state == ST_DETECT_UPDATE) && port_done;
+  assign window_clear = !next_valid && !pss_loaded && !fft_open && !pending_valid && !running_valid && !tail_valid
+                      && !cell_active && !(|cell_set) && !(|report_set);
 
   // CHECKS
   always_ff @(posedge gclk) begin

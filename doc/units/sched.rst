@@ -173,6 +173,8 @@ Reset and clock gating
 
 A core reset ends the job at once, clears every pulse and the result registers, and clears the contexts as above. The level-1 gate of the scheduler opens for the reset, a command, a context request, a running job, the context port, the alignment divider, every pulse flop and every result pulse of another unit. While a job only waits for its capture window the gate stays shut, and ``cap_done`` opens it again. When no job runs and no access is open the whole unit is stopped.
 
+The gate is also shut in the cycles of ``ST_RUN`` in which the job can only be moved on by ``fft_done``, ``sss_done`` or ``crs_done``. These are the cycles in which no branch of ``ST_RUN`` can fire, no CRS symbol is being looked up and no sweep is handed over. A falling ``fft_busy``, ``crs_busy`` or ``sss_busy`` can start a transform, a sweep or ``crs_finish`` without a done pulse, so these inputs take part in the condition and open the gate in that cycle. In a measurement the clock then runs only in the few cycles around each CRS transform, the finish and the reports, and most of the cycles of a detection window are gated as well.
+
 Engine model
 ~~~~~~~~~~~~
 
@@ -182,3 +184,5 @@ Verification
 ~~~~~~~~~~~~
 
 ``tests/unit/sched/run.py`` runs the scheduler against timing stand-ins of the other units and compares its reports, its transforms and its CRS symbols with the engine model. The stand-ins check the FFT order, the X buffers, the capture timing and the FIFO, and the run covers a search, shared windows with measurement of masked symbols, three repetitions, two repetitions with measurement of every symbol, the error cases, a refused command, a measurement with a symbol mask and APB reads during jobs.
+
+The run is made twice. The second time ``scan_en`` holds the clock gates open, and the bench checks that no register below the level-1 gate moves in a cycle of a job in which that gate's enable is low. Both runs must leave the same logs.

@@ -229,44 +229,58 @@ def main():
         ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal", "--top-module", "tb_sched",
          "-Mdir", str(BUILD / "obj"), "-o", "tb_sched"] + [str(source) for source in SOURCES],
         check=True, stdout=subprocess.DEVNULL)
-    run = subprocess.run([str(BUILD / "obj" / "tb_sched"), f"+seed={seed}", f"+folder={BUILD}"],
-                         cwd=BUILD, capture_output=True, text=True)
-    print(run.stdout[-3000:], run.stderr[-3000:])
-    failures = 0 if run.returncode == 0 else 1
+    # The second run holds the clock gates open and checks that no register
+    # moves while the level-1 gate would be shut. Both runs must leave the
+    # same logs, cycle counts between sweeps included.
+    failures = 0
+    logs = {}
+    for mode, arguments in (("gated", []), ("open", ["+open_gate"])):
+        print(f"run with the clock gates {'held open' if arguments else 'working'}")
+        run = subprocess.run([str(BUILD / "obj" / "tb_sched"), f"+seed={seed}", f"+folder={BUILD}"] + arguments,
+                             cwd=BUILD, capture_output=True, text=True, timeout=900)
+        print(run.stdout[-3000:], run.stderr[-3000:])
+        failures += 0 if run.returncode == 0 else 1
 
-    # Reports
-    actual = [int(fields[0], 16) for fields in read_log(BUILD / "reports.txt")]
-    if actual != expected:
-        failures += 1
-        print(f"reports differ: {len(actual)} from the RTL, {len(expected)} expected")
-        for index in range(max(len(actual), len(expected))):
-            got = f"{actual[index]:016x}" if index < len(actual) else "-"
-            want = f"{expected[index]:016x}" if index < len(expected) else "-"
-            print(f"  {index:3d} {got} {want} {'' if got == want else '<<'}")
+        # Reports
+        actual = [int(fields[0], 16) for fields in read_log(BUILD / "reports.txt")]
+        if actual != expected:
+            failures += 1
+            print(f"reports differ: {len(actual)} from the RTL, {len(expected)} expected")
+            for index in range(max(len(actual), len(expected))):
+                got = f"{actual[index]:016x}" if index < len(actual) else "-"
+                want = f"{expected[index]:016x}" if index < len(expected) else "-"
+                print(f"  {index:3d} {got} {want} {'' if got == want else '<<'}")
 
-    # Transforms asked of the FFT and the CRS unit
-    fft_log = read_log(BUILD / "fft.txt")
-    transforms = [(kind, int(window), int(offset)) + ((int(root),) if kind == "pss" else ())
-                  for kind, window, offset, root in ((f[0], f[1], f[2], f[3]) for f in fft_log)
-                  if kind in ("pss", "sss")]
-    wanted = [entry[:4] if entry[0] == "pss" else entry[:3] for entry in stand_ins.trace if entry[0] in ("pss", "sss")]
-    if transforms != wanted:
+        # Transforms asked of the FFT and the CRS unit
+        fft_log = read_log(BUILD / "fft.txt")
+        transforms = [(kind, int(window), int(offset)) + ((int(root),) if kind == "pss" else ())
+                      for kind, window, offset, root in ((f[0], f[1], f[2], f[3]) for f in fft_log)
+                      if kind in ("pss", "sss")]
+        wanted = [entry[:4] if entry[0] == "pss" else entry[:3] for entry in stand_ins.trace
+                  if entry[0] in ("pss", "sss")]
+        if transforms != wanted:
+            failures += 1
+            print("PSS and SSS transforms differ")
+            print("  RTL  ", transforms[:20])
+            print("  model", wanted[:20])
+        crs_log = sorted(tuple(int(value) for value in f[1:]) for f in read_log(BUILD / "crs_log.txt"))
+        crs_wanted = sorted(entry[1:] for entry in stand_ins.trace if entry[0] == "crs")
+        if crs_log != crs_wanted:
+            failures += 1
+            print("CRS symbols differ")
+            print("  RTL  ", crs_log[:24])
+            print("  model", crs_wanted[:24])
+        sweeps = [int(f[3]) for f in read_log(BUILD / "sss_log.txt")]
+        sweeps_wanted = [entry[1] for entry in stand_ins.trace if entry[0] == "sweep"]
+        if sweeps != sweeps_wanted:
+            failures += 1
+            print("sweep swaps differ", sweeps, sweeps_wanted)
+
+        logs[mode] = [(BUILD / name).read_text()
+                      for name in ("reports.txt", "fft.txt", "sss_log.txt", "crs_log.txt")]
+    if logs["gated"] != logs["open"]:
         failures += 1
-        print("PSS and SSS transforms differ")
-        print("  RTL  ", transforms[:20])
-        print("  model", wanted[:20])
-    crs_log = sorted(tuple(int(value) for value in f[1:]) for f in read_log(BUILD / "crs_log.txt"))
-    crs_wanted = sorted(entry[1:] for entry in stand_ins.trace if entry[0] == "crs")
-    if crs_log != crs_wanted:
-        failures += 1
-        print("CRS symbols differ")
-        print("  RTL  ", crs_log[:24])
-        print("  model", crs_wanted[:24])
-    sweeps = [int(f[3]) for f in read_log(BUILD / "sss_log.txt")]
-    sweeps_wanted = [entry[1] for entry in stand_ins.trace if entry[0] == "sweep"]
-    if sweeps != sweeps_wanted:
-        failures += 1
-        print("sweep swaps differ", sweeps, sweeps_wanted)
+        print("logs differ between the gated and the open run")
 
     print(f"{len(expected)} reports, {len(wanted)} transforms, {len(crs_wanted)} CRS symbols")
     print("PASS" if failures == 0 else "FAIL")

@@ -304,6 +304,57 @@ module tb_sched;
     end
   end
 
+  // GATE CHECK
+  // With +open_gate, scan_en holds the scheduler's clock gates open, and no
+  // register below the level-1 gate may then move in a cycle of a job in
+  // which that gate's enable is low. The scan result is left out, because it
+  // may go stale there and is loaded again before any use. Cycles outside a
+  // job are left out too, because the write strobe of the context clearing
+  // stays high until the gate next opens, which writes zeros to context 63 again.
+  logic [4095:0] registers;
+  logic [4095:0] registers_before = '0;
+  logic          gate_shut = 1'b0;
+  assign registers = 4096'({
+    dut.state, dut.push_return, dut.job_active, dut.op, dut.first, dut.count, dut.start_time, dut.threshold,
+    dut.repetitions, dut.last_repetition, dut.spacing_step, dut.spacing_odd, dut.last_swap, dut.measuring,
+    dut.symbol_mask, dut.job_set, dut.share_set, dut.report_set, dut.cell_set, dut.scan_select,
+    dut.bound, dut.next_bound, dut.window, dut.window_share, dut.repetition, dut.leader, dut.leader_root,
+    dut.windows_done, dut.root, dut.peak, dut.peak_ok, dut.position, dut.lag, dut.metric, dut.t_c_raw, dut.t_c,
+    dut.base, dut.found_count, dut.stored_count, dut.port_request, dut.port_operation, dut.port_context,
+    dut.update_reference, dut.update_parity, dut.report_second, dut.align_start, dut.align_base, dut.align_bound,
+    dut.context_parity, dut.next_valid, dut.next_context, dut.next_root, dut.next_offset, dut.share_done,
+    dut.transform_context, dut.transform_offset, dut.transform_sss_offset, dut.transform_first,
+    dut.transform_last, dut.transform_swap, dut.transform_xbuf, dut.pss_loaded, dut.fft_open, dut.xbuf_next,
+    dut.pending_valid, dut.pending_context, dut.pending_offset, dut.pending_xbuf, dut.pending_first,
+    dut.pending_last, dut.pending_swap, dut.running_valid, dut.running_context, dut.running_offset,
+    dut.running_xbuf, dut.running_last, dut.tail_valid, dut.tail_context, dut.tail_offset, dut.result_valid,
+    dut.result_context, dut.result_offset, dut.result_h, dut.result_best, dut.result_second,
+    dut.cell_active, dut.cell_context, dut.cell_offset, dut.cell_parity, dut.cell_index, dut.cell_seen,
+    dut.cell_count, dut.cell_ready, dut.cell_symbol_offset, dut.cell_symbol_ns, dut.cell_symbol_l,
+    dut.cell_finish_sent, dut.cell_result, dut.nid,
+    dut.cap_arm_q, dut.cap_start_time_q, dut.search_start_q, dut.search_log2n_q, dut.search_shift_q,
+    dut.fft_start_q, dut.fft_kind_q, dut.fft_offset_q, dut.fft_root_q, dut.fft_xbuf_q, dut.sss_start_q,
+    dut.sss_xbuf_q, dut.sss_first_q, dut.sss_last_q, dut.sss_swap_q, dut.crs_start_q, dut.crs_nid_q,
+    dut.crs_symbol_q, dut.crs_ns_q, dut.crs_l_q, dut.crs_finish_q, dut.report_push_q, dut.report_word_q,
+    dut.events_q,
+    dut.u_port.phase, dut.u_port.clear_count, dut.u_port.job_pending, dut.u_port.apb_pending,
+    dut.u_port.serving_apb, dut.u_port.apb_write, dut.u_port.apb_addr, dut.u_port.apb_wdata, dut.u_port.data,
+    dut.u_port.done, dut.u_port.ctx_ack, dut.u_port.ctx_rdata, dut.u_port.memory_read, dut.u_port.memory_write,
+    dut.u_port.memory_addr, dut.u_port.states,
+    dut.u_align.phase, dut.u_align.step, dut.u_align.bound_q, dut.u_align.difference, dut.u_align.dividend,
+    dut.u_align.done, dut.u_align.remainder, dut.u_align.parity, dut.u_align.result
+  });
+
+  int shut_cycles = 0;
+  int event_cycles = 0;
+  always @(posedge clk) begin
+    if (gate_shut && registers != registers_before) fail("register moved while the level-1 gate is shut");
+    gate_shut <= scan_en && !reset && !dut.gate_enable && dut.job_active;
+    registers_before <= registers;
+    if (!reset && !dut.gate_enable && dut.job_active) shut_cycles++;
+    if (!reset && !dut.gate_enable && dut.event_wait) event_cycles++;
+  end
+
   // APB CONTEXT ACCESS
   logic [31:0] read_value;
   task automatic context_access(input logic write, input logic [8:0] address, input logic [31:0] value);
@@ -337,6 +388,7 @@ module tb_sched;
     if (!$value$plusargs("folder=%s", folder)) folder = ".";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    if ($test$plusargs("open_gate")) scan_en = 1'b1;
     file = $fopen({folder, "/peaks.txt"}, "r");
     for (int i = 0; i < 12; i++) begin
       code = $fscanf(file, "%d %d %d %d", peak_table[i][0], peak_table[i][1], peak_table[i][2], peak_table[i][3]);
@@ -421,6 +473,8 @@ module tb_sched;
     $fclose(sss_file);
     $fclose(crs_file);
     $display("bench finished at sample %0d with %0d errors", sample_time, errors);
+    $display("level-1 gate enable low in %0d cycles of a job, %0d of them waiting for an event", shut_cycles,
+             event_cycles);
     if (errors > 0) $fatal(1, "bench errors");
     $finish;
   end
