@@ -64,6 +64,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# After detailed routing hold is repaired again on the extracted wires, which
+# read within 5 ps of sign-off's at the SRAM pins and within 1 ps at flops
+# (r13). Its margin covers that and leaves about 3 ps at sign-off.
+export NCS_ROUTED_HOLD_MARGIN = 8
 
 # CLOCK TREE
 # LVT buffers only. The clock nets get their routing rule after the tree is
@@ -75,6 +79,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export PRE_CTS_TCL = $(NCS_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(NCS_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+export POST_DETAIL_ROUTE_TCL = $(NCS_ROOT)/flow/route_repair.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(NCS_ROOT)/flow/final_setup.tcl

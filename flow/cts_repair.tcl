@@ -45,13 +45,6 @@ source $::env(NCS_FUNC_SDC)
 source $::env(NCS_ROOT)/flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
 
-# SRAM HOLD MARGIN
-# Sign-off read the SRAM data inputs up to 13 ps worse for hold at FF than
-# the flow did (r12), on paths that the flow had met with its 10 ps margin.
-# Their clock pins get 15 ps more hold uncertainty in the layout's sessions
-# only, so repair pads just those paths.
-set_clock_uncertainty -hold 15 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing_helper

@@ -61,10 +61,11 @@ $(ORFS_RESULTS)/4_cts.odb: $(FLOW_BUILD)/placed.def $(NCS_ROOT)/flow/cts_setup.t
 	$(ORFS_MAKE) do-cts > $(FLOW_BUILD)/cts.log 2>&1 || (tail -40 $(FLOW_BUILD)/cts.log; exit 1)
 
 # ROUTING
-# Global routing with repair, detailed routing with antenna repair, filler cells.
+# Global routing with repair, detailed routing with antenna repair, hold repair
+# on the extracted wires, filler cells.
 route: $(ORFS_RESULTS)/5_route.odb
 
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb $(NCS_ROOT)/flow/route_repair.tcl
 	$(ORFS_MAKE) do-route > $(FLOW_BUILD)/route.log 2>&1 || (tail -40 $(FLOW_BUILD)/route.log; exit 1)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
