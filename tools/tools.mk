@@ -20,6 +20,11 @@ STA_EXE ?= openroad
 # room for routing under the 80 ps limit.
 export NCS_CTS_TOOL_ARGS = -max_skew 50
 
+# Hold repair on the routed wires pads only the ends that miss its margin.
+# Without this option the tool keeps slack in hand at ends that meet it too,
+# which took 1,356 hold buffers on r16 for 2 ends under the margin.
+export NCS_HOLD_TOOL_ARGS = -hold_missed_only
+
 # SYNTHESIS
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
