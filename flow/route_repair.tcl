@@ -19,7 +19,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(NCS_ROUTED_HOLD_MARGIN) -verbose
+set tool_args [expr {[info exists ::env(NCS_HOLD_TOOL_ARGS)] ? $::env(NCS_HOLD_TOOL_ARGS) : ""}]
+repair_timing -hold -hold_margin $::env(NCS_ROUTED_HOLD_MARGIN) -verbose {*}$tool_args
 
 # Cells that kept their master and place stay there, so their wires stay sound.
 set changed {}
