@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
+The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). The lanes then moved from two input buffers to one buffer and a register of first-level sums, and that change got a read of its own, which added two cases (R3-6 and R3-7). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ The plan was reviewed before any design work by three reads that had only the re
    * - R3-1
      - low
      - The FFT section's energy table did not match its own text: 218 complex products for 161 drained points and 62 last-stage points, and a sum stage of 200 bits a butterfly against 168 bits described.
-     - 223 products. The text names the index and buffer bits (4 an input) that make up the 200.
+     - 223 products. The text names the index and buffer bits (4 an input) that made up the 200; after the change to one buffer only the index (3 bits) remains, 192 a butterfly.
      - Recount in the review's own script: agrees.
    * - R3-2
      - low
@@ -104,16 +104,26 @@ The plan was reviewed before any design work by three reads that had only the re
      - FFT unit test and model tests pass with the check. The largest middle-stage output over 858 windows in the review's script was 20,995.
    * - R3-3
      - low
-     - A reset that leaves the two buffer selects alone and lands between a lane's last input and its completion leaves both selects on one buffer, so the first butterfly after it fills the buffer that the sum tree reads.
-     - Reset returns the filling buffer to 0 and the read buffer to 1.
-     - FFT unit test with resets in 160 cycles of a CRS transform: passes, and fails on the lane's buffer assertion when the selects are left out of the reset.
+     - In the reviewed plan of two input buffers a lane, a reset that leaves the two buffer selects alone and lands between a lane's last input and its completion leaves both selects on one buffer, so the first butterfly after it fills the buffer that the sum tree reads.
+     - Reset returned both selects to fixed buffers. The plan then changed to one buffer and a register of first-level sums taken at completion (224 fewer registers, which keeps every scan chain under 1,000 flops), which has no selects.
+     - FFT unit test with resets in 160 cycles of a CRS transform: passes on both plans. On the two-buffer plan it failed on the lane's buffer assertion with the selects left out of the reset.
    * - R3-4
      - medium
      - If input 0 of the next butterfly went straight into its buffer, it would overwrite a slot while the previous butterfly in that buffer drains its last output, in the cycle the next butterfly completes.
-     - Input 0 waits one cycle in the sum stage. Each lane asserts that its read buffer takes a write only at the edge where the read moves to the other buffer.
+     - Input 0 waits one cycle in the sum stage. Each lane asserts that its buffer takes none of the next butterfly's inputs between the last input and the completing edge.
      - FFT unit test and every bench run: pass. With input 0 written straight into its buffer, the unit test fails on that assertion.
    * - R3-5
      - medium
      - The plan gave no timing budget for the path from a buffer slot through three adder levels and the output select to the multiplier operands.
      - The path replaces the bank-to-operand path, which had 530 ps of slack at SS on r13.
      - Routed layout r14: the flow's setup slack at SS is +10.0 ps over the whole block.
+   * - R3-6
+     - low
+     - The revised plan said only that the first-level sums need 17 or 18 bits. Held in 17 bits, x0 + x4 + 8 with both inputs at 32,767 (65,542) and z1 - z5 (up to 92,681) overflow, and output 0 of an all-32,767 butterfly comes out as 8,192 against the model's 16,384.
+     - The plan names the four sums held in 18 bits and the four in 17.
+     - The review's script: no mismatch against the model in 164,000 cases (random, extreme values, and every sign pattern of full-scale inputs), and no first-level sum beyond its width. FFT unit test with full-scale random rings and sign patterns: passes.
+   * - R3-7
+     - low
+     - The plan said that every register bit of a lane loads once a butterfly, but the sum stage's index loads with every input and its rotation sums with every odd input.
+     - The sentence is limited to the buffer and the first-level register.
+     - Text only.

@@ -1,4 +1,4 @@
-// Radix-8 butterfly of one FFT lane, a double input buffer and a radix-2 cubed sum tree.
+// Radix-8 butterfly of one FFT lane, an input buffer and a radix-2 cubed sum tree.
 module ncs_fft_radix8 (
   input  logic               clk,
   input  logic               reset,
@@ -14,25 +14,10 @@ module ncs_fft_radix8 (
   output logic               complete
 );
 
-  // INPUT BUFFERS
-  // One buffer fills while the sum tree reads the other, so the tree and the
-  // drain see a still buffer and every buffer slot loads once a butterfly.
-  // Inputs 1 to 7 go straight into the filling buffer. Input 0 waits one cycle
-  // in the sum stage, because the next butterfly's input 0 may arrive while the
-  // previous butterfly in that buffer drains its last output. The read buffer
-  // changes once the butterfly completes.
-  logic               fill;
-  logic               read_bank;
-  logic signed [15:0] buffer_i [2][8];
-  logic signed [15:0] buffer_q [2][8];
-  logic signed [16:0] buffer_s [2][4];    // rotated odd inputs 1, 3, 5, 7
-  logic signed [16:0] buffer_d [2][4];
-
   // SUM STAGE
   // The sums for the 45-degree rotation are formed only for odd inputs, the
   // only ones whose rotation is not a choice of I and Q.
   logic               sum_valid;
-  logic               sum_bank;
   logic [2:0]         sum_index;
   logic signed [15:0] first_i;
   logic signed [15:0] first_q;
@@ -46,25 +31,16 @@ module ncs_fft_radix8 (
       sum_valid <= 1'b0;
       rotate_valid <= 1'b0;
       rotate_last <= 1'b0;
-      fill <= 1'b0;
-      read_bank <= 1'b1;
     end else begin
       sum_valid <= in_valid;
       rotate_valid <= sum_valid;
       rotate_last <= sum_valid && sum_index == 3'd7;
-      if (in_valid && in_index == 3'd7) begin
-        fill <= !fill;
-      end
-      if (rotate_valid && rotate_last) begin
-        read_bank <= !fill;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       sum_index <= in_index;
-      sum_bank <= fill;
     end
   end
 
@@ -93,109 +69,134 @@ module ncs_fft_radix8 (
   assign rotated_s = scaled_u[32:16];
   assign rotated_d = scaled_v[32:16];
 
-  // BUFFER WRITES
+  // INPUT BUFFER
+  // Inputs 1 to 7 go straight into the buffer. Input 0 and the rotated inputs
+  // follow one cycle later from the sum stage, so that the next butterfly's
+  // first writes land no earlier than the edge at which this butterfly's
+  // first-level sums are taken.
+  logic               x_write [8];
+  logic               z_write [4];
+  logic signed [15:0] buffer_i [8];
+  logic signed [15:0] buffer_q [8];
+  logic signed [16:0] buffer_s [4];       // rotated odd inputs 1, 3, 5, 7
+  logic signed [16:0] buffer_d [4];
+
+  always_comb begin
+    x_write[0] = sum_valid && sum_index == 3'd0;
+    for (int m = 1; m < 8; m++) begin
+      x_write[m] = in_valid && in_index == 3'(m);
+    end
+    for (int j = 0; j < 4; j++) begin
+      z_write[j] = sum_valid && sum_index == 3'(2 * j + 1);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (sum_valid && sum_index == 3'd0 && sum_bank == 1'(bank)) begin
-        buffer_i[bank][0] <= first_i;
-        buffer_q[bank][0] <= first_q;
-      end
-      for (int m = 1; m < 8; m++) begin
-        if (in_valid && in_index == 3'(m) && fill == 1'(bank)) begin
-          buffer_i[bank][m] <= in_i;
-          buffer_q[bank][m] <= in_q;
-        end
+    if (x_write[0]) begin
+      buffer_i[0] <= first_i;
+      buffer_q[0] <= first_q;
+    end
+    for (int m = 1; m < 8; m++) begin
+      if (x_write[m]) begin
+        buffer_i[m] <= in_i;
+        buffer_q[m] <= in_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (sum_valid && sum_index == 3'(2 * j + 1) && sum_bank == 1'(bank)) begin
-          buffer_s[bank][j] <= rotated_s;
-          buffer_d[bank][j] <= rotated_d;
-        end
+    for (int j = 0; j < 4; j++) begin
+      if (z_write[j]) begin
+        buffer_s[j] <= rotated_s;
+        buffer_d[j] <= rotated_d;
       end
     end
   end
 
   // FIRST LEVEL
-  // Sums are kept to 20 bits. The outputs use bits 19:3 at most, and they are
-  // exact modulo 2^20 whatever the order of the additions.
-  logic signed [19:0] x_i [8];
-  logic signed [19:0] x_q [8];
-  logic signed [19:0] s [4];
-  logic signed [19:0] d [4];
-  logic signed [19:0] rounding;
+  // The pair sums are taken into registers when the butterfly completes, so
+  // the drain reads still registers while the next butterfly fills the buffer.
+  logic signed [17:0] rounding;
+  logic signed [17:0] next_even_sum_i [2];      // x0 + x4 with the rounding, x2 + x6
+  logic signed [17:0] next_even_sum_q [2];
+  logic signed [17:0] next_even_diff_i [2];     // x0 - x4 with the rounding, x2 - x6
+  logic signed [17:0] next_even_diff_q [2];
+  logic signed [16:0] next_odd_sum_i [2];       // x1 + x5, x3 + x7
+  logic signed [16:0] next_odd_sum_q [2];
+  logic signed [17:0] next_rotated_diff_i [2];  // z1 - z5, z3 - z7
+  logic signed [17:0] next_rotated_diff_q [2];
+
+  assign rounding = middle ? 18'sd4 : 18'sd8;
 
   always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      x_i[m] = 20'(buffer_i[read_bank][m]);
-      x_q[m] = 20'(buffer_q[read_bank][m]);
-    end
-    for (int j = 0; j < 4; j++) begin
-      s[j] = 20'(buffer_s[read_bank][j]);
-      d[j] = 20'(buffer_d[read_bank][j]);
-    end
+    next_even_sum_i[0] = 18'(buffer_i[0]) + 18'(buffer_i[4]) + rounding;
+    next_even_sum_q[0] = 18'(buffer_q[0]) + 18'(buffer_q[4]) + rounding;
+    next_even_diff_i[0] = 18'(buffer_i[0]) - 18'(buffer_i[4]) + rounding;
+    next_even_diff_q[0] = 18'(buffer_q[0]) - 18'(buffer_q[4]) + rounding;
+    next_even_sum_i[1] = 18'(buffer_i[2]) + 18'(buffer_i[6]);
+    next_even_sum_q[1] = 18'(buffer_q[2]) + 18'(buffer_q[6]);
+    next_even_diff_i[1] = 18'(buffer_i[2]) - 18'(buffer_i[6]);
+    next_even_diff_q[1] = 18'(buffer_q[2]) - 18'(buffer_q[6]);
+    next_odd_sum_i[0] = 17'(buffer_i[1]) + 17'(buffer_i[5]);
+    next_odd_sum_q[0] = 17'(buffer_q[1]) + 17'(buffer_q[5]);
+    next_odd_sum_i[1] = 17'(buffer_i[3]) + 17'(buffer_i[7]);
+    next_odd_sum_q[1] = 17'(buffer_q[3]) + 17'(buffer_q[7]);
+    next_rotated_diff_i[0] = 18'(buffer_s[0]) - 18'(buffer_s[2]);
+    next_rotated_diff_q[0] = 18'(buffer_d[0]) - 18'(buffer_d[2]);
+    next_rotated_diff_i[1] = 18'(buffer_s[1]) - 18'(buffer_s[3]);
+    next_rotated_diff_q[1] = 18'(buffer_d[1]) - 18'(buffer_d[3]);
   end
 
-  assign rounding = middle ? 20'sd4 : 20'sd8;
+  logic signed [17:0] even_sum_i [2];
+  logic signed [17:0] even_sum_q [2];
+  logic signed [17:0] even_diff_i [2];
+  logic signed [17:0] even_diff_q [2];
+  logic signed [16:0] odd_sum_i [2];
+  logic signed [16:0] odd_sum_q [2];
+  logic signed [17:0] rotated_diff_i [2];
+  logic signed [17:0] rotated_diff_q [2];
 
-  logic signed [19:0] even_sum_i [2];     // x0 + x4 with the rounding, x2 + x6
-  logic signed [19:0] even_sum_q [2];
-  logic signed [19:0] even_diff_i [2];    // x0 - x4 with the rounding, x2 - x6
-  logic signed [19:0] even_diff_q [2];
-  logic signed [19:0] odd_sum_i [2];      // x1 + x5, x3 + x7
-  logic signed [19:0] odd_sum_q [2];
-  logic signed [19:0] rotated_diff_i [2]; // z1 - z5, z3 - z7
-  logic signed [19:0] rotated_diff_q [2];
-
-  always_comb begin
-    even_sum_i[0] = x_i[0] + x_i[4] + rounding;
-    even_sum_q[0] = x_q[0] + x_q[4] + rounding;
-    even_diff_i[0] = x_i[0] - x_i[4] + rounding;
-    even_diff_q[0] = x_q[0] - x_q[4] + rounding;
-    even_sum_i[1] = x_i[2] + x_i[6];
-    even_sum_q[1] = x_q[2] + x_q[6];
-    even_diff_i[1] = x_i[2] - x_i[6];
-    even_diff_q[1] = x_q[2] - x_q[6];
-    odd_sum_i[0] = x_i[1] + x_i[5];
-    odd_sum_q[0] = x_q[1] + x_q[5];
-    odd_sum_i[1] = x_i[3] + x_i[7];
-    odd_sum_q[1] = x_q[3] + x_q[7];
-    rotated_diff_i[0] = s[0] - s[2];
-    rotated_diff_q[0] = d[0] - d[2];
-    rotated_diff_i[1] = s[1] - s[3];
-    rotated_diff_q[1] = d[1] - d[3];
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      even_sum_i <= next_even_sum_i;
+      even_sum_q <= next_even_sum_q;
+      even_diff_i <= next_even_diff_i;
+      even_diff_q <= next_even_diff_q;
+      odd_sum_i <= next_odd_sum_i;
+      odd_sum_q <= next_odd_sum_q;
+      rotated_diff_i <= next_rotated_diff_i;
+      rotated_diff_q <= next_rotated_diff_q;
+    end
   end
 
   // SECOND LEVEL
   // even_i[k] and even_q[k] are the 4-point DFT of the even inputs at k. The
   // odd inputs give their 4-point DFT at k = 0 and 2 from the plain inputs and
-  // at k = 1 and 3 from the rotated ones.
+  // at k = 1 and 3 from the rotated ones. Sums are kept to 20 bits: the
+  // outputs use bits 19:3 at most, and they are exact modulo 2^20 whatever the
+  // order of the additions.
   logic signed [19:0] even_i [4];
   logic signed [19:0] even_q [4];
   logic signed [19:0] odd_i [4];
   logic signed [19:0] odd_q [4];
 
   always_comb begin
-    even_i[0] = even_sum_i[0] + even_sum_i[1];
-    even_q[0] = even_sum_q[0] + even_sum_q[1];
-    even_i[2] = even_sum_i[0] - even_sum_i[1];
-    even_q[2] = even_sum_q[0] - even_sum_q[1];
-    even_i[1] = even_diff_i[0] + even_diff_q[1];
-    even_q[1] = even_diff_q[0] - even_diff_i[1];
-    even_i[3] = even_diff_i[0] - even_diff_q[1];
-    even_q[3] = even_diff_q[0] + even_diff_i[1];
-    odd_i[0] = odd_sum_i[0] + odd_sum_i[1];
-    odd_q[0] = odd_sum_q[0] + odd_sum_q[1];
-    odd_i[2] = odd_sum_i[0] - odd_sum_i[1];
-    odd_q[2] = odd_sum_q[0] - odd_sum_q[1];
-    odd_i[1] = rotated_diff_i[0] + rotated_diff_q[1];
-    odd_q[1] = rotated_diff_q[0] - rotated_diff_i[1];
-    odd_i[3] = rotated_diff_i[0] - rotated_diff_q[1];
-    odd_q[3] = rotated_diff_q[0] + rotated_diff_i[1];
+    even_i[0] = 20'(even_sum_i[0]) + 20'(even_sum_i[1]);
+    even_q[0] = 20'(even_sum_q[0]) + 20'(even_sum_q[1]);
+    even_i[2] = 20'(even_sum_i[0]) - 20'(even_sum_i[1]);
+    even_q[2] = 20'(even_sum_q[0]) - 20'(even_sum_q[1]);
+    even_i[1] = 20'(even_diff_i[0]) + 20'(even_diff_q[1]);
+    even_q[1] = 20'(even_diff_q[0]) - 20'(even_diff_i[1]);
+    even_i[3] = 20'(even_diff_i[0]) - 20'(even_diff_q[1]);
+    even_q[3] = 20'(even_diff_q[0]) + 20'(even_diff_i[1]);
+    odd_i[0] = 20'(odd_sum_i[0]) + 20'(odd_sum_i[1]);
+    odd_q[0] = 20'(odd_sum_q[0]) + 20'(odd_sum_q[1]);
+    odd_i[2] = 20'(odd_sum_i[0]) - 20'(odd_sum_i[1]);
+    odd_q[2] = 20'(odd_sum_q[0]) - 20'(odd_sum_q[1]);
+    odd_i[1] = 20'(rotated_diff_i[0]) + 20'(rotated_diff_q[1]);
+    odd_q[1] = 20'(rotated_diff_q[0]) - 20'(rotated_diff_i[1]);
+    odd_i[3] = 20'(rotated_diff_i[0]) - 20'(rotated_diff_q[1]);
+    odd_q[3] = 20'(rotated_diff_q[0]) + 20'(rotated_diff_i[1]);
   end
 
   // OUTPUT
@@ -223,16 +224,34 @@ module ncs_fft_radix8 (
   assign complete = rotate_valid & rotate_last;
 
   // CHECKS
-  // The read buffer may take a write only at the edge where it stops being read.
-  logic read_bank_written;
+  // Between a butterfly's last input and its completion the buffer takes only
+  // input 7's rotation, and the next butterfly's inputs wait for the
+  // completing edge.
+  logic completing;
+  logic buffer_written;
 
-  assign read_bank_written = (in_valid && in_index != 3'd0 && fill == read_bank)
-                          || (sum_valid && (sum_index == 3'd0 || sum_index[0]) && sum_bank == read_bank);
+  always_ff @(posedge clk) begin
+    if (reset || complete) begin
+      completing <= 1'b0;
+    end else if (in_valid && in_index == 3'd7) begin
+      completing <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    buffer_written = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      buffer_written = buffer_written | x_write[m];
+    end
+    for (int j = 0; j < 3; j++) begin
+      buffer_written = buffer_written | z_write[j];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(read_bank_written && !complete))
-        else $error("%m: write into the buffer that the sum tree reads");
+      assert (!(completing && !complete && buffer_written))
+        else $error("%m: buffer written before the butterfly's first-level sums are taken");
     end
   end
 

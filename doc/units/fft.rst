@@ -140,15 +140,15 @@ For a cell of rms amplitude 2,000 (the default of the test scenarios), Y has a m
 Radix-8 lanes
 ~~~~~~~~~~~~~
 
-Each lane holds two input buffers of eight inputs and four rotated inputs (s and d of inputs 1, 3, 5 and 7). Inputs 1 to 7 are written into the filling buffer as they arrive. Input 0 and the rotated inputs are written one cycle later from the sum stage, which holds input 0, I + Q and Q - I of each odd input, and the index and buffer of every input (4 bits). Input 0 waits because the next butterfly's input 0 can arrive while the previous butterfly in that buffer still drains its last output. After input 7 the other buffer fills, and once the butterfly completes the sum tree reads the full one. Every buffer slot therefore loads once a butterfly, and the sum tree sees a still buffer while it is read. A reset returns the filling buffer to 0 and the read buffer to 1, so a reset that lands between a butterfly's last input and its completion leaves no buffer both filled and read.
+Each lane holds an input buffer of eight inputs and four rotated inputs (s and d of inputs 1, 3, 5 and 7) and a register of eight first-level sums. Inputs 1 to 7 are written into the buffer as they arrive. Input 0 and the rotated inputs are written one cycle later from the sum stage, which holds input 0, I + Q and Q - I of each odd input, and the index of every input (3 bits). When the butterfly completes, its first-level sums are taken into their register, and the drain reads only that register while the next butterfly fills the buffer. Input 0 waits in the sum stage because the next butterfly's input 0 can arrive in the cycle before the completion, and its write must not land before the sums are taken. Every bit of the buffer and of the first-level register therefore loads once a butterfly, and the levels after the first see still registers while they are read.
 
 The sum tree is a radix-2 cubed split of the 8-point DFT in which the 45-degree rotations stay on the inputs, so every output holds exactly the terms of the model:
 
-- The first level forms x0 + x4 and x0 - x4 (each with the rounding constant), x2 + x6, x2 - x6, x1 + x5, x3 + x7, z1 - z5 and z3 - z7, with z = s + jd the rotated input.
+- The first level forms x0 + x4 and x0 - x4 (each with the rounding constant), x2 + x6, x2 - x6, x1 + x5, x3 + x7, z1 - z5 and z3 - z7, with z = s + jd the rotated input. x0 + x4 and x0 - x4 with the rounding constant reach 65,543 and the rotated differences 92,681, so these four are held in 18 bits, and the other four in 17 bits.
 - The second level forms the 4-point DFT E(k) of the even inputs at k = 0 to 3, the 4-point DFT of the plain odd inputs at k = 0 and 2, and that of the rotated odd inputs at k = 1 and 3.
 - Output k is E(k mod 4) plus the odd part at k mod 4 rotated by W8^k for even k, or by W8^(k - 1) for odd k, whose first 45 degrees the rotated inputs carry. Both rotations are multiples of 90 degrees.
 
-The first two levels (32 adders of 20 bits) settle once per butterfly, when the read moves to the full buffer. The last level (2 adders) is selected by the drain's output index and settles once per drained word. The path from a buffer slot through the buffer select, the three adder levels and the output select to a multiplier operand is a single-cycle path. It replaces the bank-to-operand path of 1.0, which had 530 ps of slack at SS on r13.
+The first level (16 adders) settles after each buffer write that feeds it, twice an input. The second level (16 adders of 20 bits) settles once per butterfly, when the first-level register loads, and the last level (2 adders) is selected by the drain's output index and settles once per drained word. The path from the first-level register through two adder levels and the output select to a multiplier operand replaces the bank-to-operand path of 1.0, which had 530 ps of slack at SS on r13.
 
 Multipliers
 ~~~~~~~~~~~
@@ -168,7 +168,7 @@ Register bits loaded per transform by the groups that the lanes and the multipli
      - 1.1 (buffered lanes)
    * - radix-8 lanes, 32 butterflies
      - 125,440 (sum and rotation stages 1,104, accumulators 2,560 and bank 256 a butterfly)
-     - 18,944 (sum stage 200 and buffer slots 392 a butterfly)
+     - 27,648 (sum stage 192, buffer 392 and first-level sums 280 a butterfly)
    * - multiplier operands, 128 drains
      - 34,688
      - 25,824
@@ -180,16 +180,16 @@ Register bits loaded per transform by the groups that the lanes and the multipli
      - 22,134
    * - sum for a CRS transform
      - 212,480
-     - 81,701
+     - 90,405
    * - sum for a PSS or SSS transform
      - 254,640
-     - 103,835
+     - 112,539
 
-The other registers of the unit (read tags, port registers, read data, last-stage results, CRS outputs) load as before. Per transform the lanes perform 1,536 additions of 20 bits instead of 4,096 and 256 rotations by 46341 instead of 512, and the multipliers 161 complex products instead of 256 (223 instead of 380 with the 62 last-stage points of a PSS or SSS transform, since multiplier 1 no longer runs there).
+The other registers of the unit (read tags, port registers, read data, last-stage results, CRS outputs) load as before. Per transform the lanes perform 2,048 additions of 17 to 20 bits instead of 4,096 and 256 rotations by 46341 instead of 512, and the multipliers 161 complex products instead of 256 (223 instead of 380 with the 62 last-stage points of a PSS or SSS transform, since multiplier 1 no longer runs there).
 
-On the 1.0 layout (r13) the FFT drew 3.63 mW of standard-cell power over the 3,287 ns of the ``measure`` window, which holds eight CRS transforms, so 1.49 nJ a transform. Of that the two radix-8 lanes took 0.67 nJ (registers and their clock 0.36 nJ, logic 0.30 nJ), and the multipliers with their operands 0.39 nJ. We estimated the change from the counts above: the lanes' registers and clock fall with their loads by 85% and their logic with the additions by 60%, about 0.49 nJ less, and the multipliers fall with their work by about 35%, about 0.14 nJ less. That gives about 0.87 nJ a CRS transform, 42% below 1.0. The measured figures of each layout are in the release records.
+On the 1.0 layout (r13) the FFT drew 3.63 mW of standard-cell power over the 3,287 ns of the ``measure`` window, which holds eight CRS transforms, so 1.49 nJ a transform. Of that the two radix-8 lanes took 0.67 nJ (registers and their clock 0.36 nJ, logic 0.30 nJ), and the multipliers with their operands 0.39 nJ. We estimated the change from the counts above: the lanes' registers and clock fall with their loads by 78% and their logic with the additions by 50%, about 0.43 nJ less, and the multipliers fall with their work by about 35%, about 0.14 nJ less. That gives about 0.92 nJ a CRS transform, 38% below 1.0. The measured figures of each layout are in the release records.
 
-Registers of the changed groups: 1,438 in the two 1.0 lanes against 1,716 in the buffered lanes, and 132 more pass and flag registers at the multipliers.
+Registers of the changed groups: 1,438 in the two 1.0 lanes against 1,488 in the buffered lanes, and 132 more pass and flag registers at the multipliers.
 
 Schedule
 ~~~~~~~~
@@ -227,7 +227,7 @@ A 2-bit slot counter runs whenever the unit is clocked. ``lane_slot`` is high in
 The last stage reads each needed word once per output point. A CRS transform reads the nine words that carry two of its subcarriers (bins 28 to 36 and 92 to 100) twice, so it streams one subcarrier per read, in k order. The cycle counts are from the unit test and depend on the sample phase of ``fft_offset`` and on the slot phase at the start. The buffered lanes of 1.1 left them as they were. A PSS, an SSS and a CRS transform take at most 1,290 cycles together, which is 63% of a 2,048-cycle SSS sweep at 32 lanes and 78% of one at 40 lanes. At 48 lanes (1,344 cycles) the sum still fits but leaves no room for scheduling gaps.
 
 - The load stage reads one ring word per pair of samples. When the pair straddles two ring words (sample phase 3) it reads both and keeps sample 3 of the first. After 15 consecutive ``ring_rd`` cycles it leaves one cycle free for the capture writer.
-- Each radix-8 lane has two input buffers, so the next butterfly fills one while the previous one drains from the other. A butterfly drains one word per cycle, except in phase 3, whose write would land in the lanes' cycle. The read that finishes a butterfly waits until the previous butterfly is sure to have drained when it completes.
+- Each radix-8 lane takes its first-level sums into a register when a butterfly completes, so the next butterfly fills the input buffer while the previous one drains from that register. A butterfly drains one word per cycle, except in phase 3, whose write would land in the lanes' cycle. The read that finishes a butterfly waits until the previous butterfly is sure to have drained when it completes.
 - The last stage issues a read that finishes an H or X word only where its write, 6 cycles later, misses the lanes' cycle.
 - Stages do not overlap. Each starts when the previous one has written its last word.
 
@@ -274,14 +274,14 @@ The unit asserts in simulation:
 - No FFT write is due in the cycle that belongs to the lanes.
 - ``lane_rd`` comes only in the cycle after ``lane_slot``.
 - No radix-8 butterfly completes before the previous one has drained.
-- No input buffer of a radix-8 lane is written while the sum tree reads it, except at the edge where the read moves to the other buffer.
+- No input buffer of a radix-8 lane takes the next butterfly's inputs between the last input and the completion, except at the completing edge.
 
 The SRAM wrapper asserts that the macro is enabled only in a cycle with an access.
 
 Clocks and reset
 ~~~~~~~~~~~~~~~~
 
-The level-1 gate runs the whole unit while ``reset``, ``fft_start``, ``fft_busy``, ``fft_done`` or ``sss_active`` is high, and while a lane read is in flight. Three level-2 gates divide the datapath by stage. The lane gate runs both radix-8 lanes while ``fft_busy`` is high in the load and middle stages, the multiplier gate runs the operands, pass registers and multipliers while ``fft_busy`` is high except in the last stage of a CRS transform, and the last-stage gate runs the H, X and CRS output registers in the last stage. Each also runs during ``reset``. All take ``scan_en`` as their test enable. Inside the datapath every pipeline register loads only behind its valid flag: the read tags, the radix-8 input sums and buffer slots, the multiplier operands, pass registers and partial products, and the last-stage results. Synthesis gives each such group its own clock gate, so in the cycles between drained words and between last-stage points the multipliers see neither a clock edge nor a new operand. A reset ends any transform at once, clears the flags and the H ownership state, and a start is accepted in the first cycle after it. The SRAM contents survive a reset.
+The level-1 gate runs the whole unit while ``reset``, ``fft_start``, ``fft_busy``, ``fft_done`` or ``sss_active`` is high, and while a lane read is in flight. Three level-2 gates divide the datapath by stage. The lane gate runs both radix-8 lanes while ``fft_busy`` is high in the load and middle stages, the multiplier gate runs the operands, pass registers and multipliers while ``fft_busy`` is high except in the last stage of a CRS transform, and the last-stage gate runs the H, X and CRS output registers in the last stage. Each also runs during ``reset``. All take ``scan_en`` as their test enable. Inside the datapath every pipeline register loads only behind its valid flag: the read tags, the radix-8 input sums, buffer slots and first-level sums, the multiplier operands, pass registers and partial products, and the last-stage results. Synthesis gives each such group its own clock gate, so in the cycles between drained words and between last-stage points the multipliers see neither a clock edge nor a new operand. A reset ends any transform at once, clears the flags and the H ownership state, and a start is accepted in the first cycle after it. The SRAM contents survive a reset.
 
 Verification
 ~~~~~~~~~~~~
