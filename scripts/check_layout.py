@@ -312,7 +312,7 @@ def check_chains(design, report):
             master = design.components.get(inst, ("", None))[0]
             if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")):
                 loads[net].append((inst, pin))
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master):
                 loads[net].append((inst, "A"))
 
     def next_stage(net):
