@@ -117,15 +117,17 @@ The gated example is a netlist of four banks of 16-flop Johnson counters, each b
 Surviving mutants
 -----------------
 
-The sign-off's mutant check passes on r13 at its bars (26 of 30 drawn over all modules caught, 18 of 20 in control logic), and the same six mutants survived on r10. They are weaknesses of the bench, listed here until a test catches each.
+The sign-off's mutant check passes on the RTL of release 1.1 at its bars (26 of 30 drawn over all modules caught, 17 of 20 in control logic, in a CI dry run of ``9fad108``), with seven survivors. On release 1.0 (r13) six survived, 26 of 30 and 18 of 20 caught. They are weaknesses of the bench, listed here until a test catches each. The top-level bench is held fixed for the power work of 1.1, so none got a new test there.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Probable reason, from reading the RTL only
-   * - ``ncs_sched.sv``: the level-1 gate enable stuck at 1
-     - A scheduler clocked in every cycle behaves the same. Only power shows it, and the bench does not measure power.
+   * - ``ncs_top.sv``: ``search_start`` stuck at 1 in the capture unit's ``rot_request``
+     - The derotation then runs for every sample, as in 1.0. The PSS correlator takes derotated samples only while a search waits or runs, so only power shows it. The scheduler's gate enable stuck at 1, a survivor of 1.0, is no longer drawn since its expression changed.
+   * - ``ncs_fft.sv``: ``stage == STAGE_LAST`` stuck at 1 in the last-stage gate's enable
+     - The last-stage gate then opens in every busy cycle, and its registers still load behind their own valid flags, so only power shows it.
    * - ``ncs_pss.sv``: bit 0 of ``LAST_READ`` inverted in the last-stage compare
      - The stage then ends one read early or late, which no bench case turns into a wrong metric.
    * - ``ncs_sram_256x128.sv``: a capture SRAM's enable stuck at 1

@@ -145,8 +145,16 @@ Changes after freeze, each with the report that asked for it:
      - Power by unit on r10, ``measure``: the FFT drew 5.43 mW of its 8.10 mW, of which the two radix-8 lanes 2.30 mW, the multipliers 1.23 mW and their operand registers 0.41 mW, all loaded in every busy cycle (``runs/r11_measure_power.rst``).
    * - The scheduler's four context sets and the context state shadow sit behind clock gates of their own, open only in the states that write them (``rtl/ncs_sched.sv``, ``rtl/ncs_sched_context.sv``).
      - Same report: 384 scheduler register bits clocked in every cycle of a measure job drew 0.39 mW, and the scheduler's clock tree 0.56 mW.
+   * - Each FFT radix-8 lane fills one of two input buffers while a radix-2-cubed sum tree reads the other, in place of eight accumulators and an output bank. Drained points whose twiddle is W^0 bypass the multiplier. The lanes, the multipliers and the last-stage registers have a level-2 gate each, open in their stages (``rtl/ncs_fft.sv``, ``rtl/ncs_fft_radix8.sv``, ``rtl/ncs_fft_multiplier.sv``, plan in ``doc/units/fft.rst``).
+     - Power by unit on r13, ``measure`` (``runs/r14_fft_energy.rst``): the FFT drew 3.63 of 5.67 mW, 1.49 nJ a CRS transform, of which the two lanes 1.62 mW and the multipliers with their operands 0.94 mW.
+   * - The CRS pipeline stages load only behind their valid flags, the descramble stages only for pilots, and the level-1 gate stays shut while the unit waits in ``STREAM`` for the FFT's first subcarrier (``rtl/ncs_crs.sv``, ``rtl/ncs_crs_square.sv``).
+     - Same report: the CRS unit's clock ran in 97.9% of the ``measure`` window and its datapath clock in 31.7%, with subcarriers in 16.5% of the cycles, and it drew 0.66 mW in ``measure`` against 0.47 mW at full load.
+   * - The scheduler's level-1 gate is also shut in the cycles of ``ST_RUN`` in which only a done pulse or a falling busy input can move the job on (``rtl/ncs_sched.sv``).
+     - Same report: the scheduler's gate was open in 99.5% of the ``measure`` cycles, and its 43 clock buffers drew 0.34 mW while its registers drew 0.11 mW.
+   * - The capture unit derotates a sample only for a capture window or while a PSS search starts or runs (``rtl/ncs_capture.sv``, ``rtl/ncs_top.sv``).
+     - Same report: the derotation ran for every sample, in 35% of the cycles of both windows (0.20 mW), with no capture and no search running.
 
-The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze, and 57.4% after repair and the tree on the closing layout r13. The layout check in CI holds the core to the frozen size and reports that share.
+The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze, 57.4% after repair and the tree on the closing layout of release 1.0 (r13), and 57.3% on that of release 1.1 (r18). The layout check in CI holds the core to the frozen size and reports that share.
 
 ``LANES`` stays at 24, the lane count nearest the instance estimate of about 48,000. Every lane count synthesizes above it (58,780 cells at 24 lanes on r10, 64,774 at 24 and 72,245 at 48 at freeze), so the corrected size estimate of the block is about 59,000 synthesized cells at 24 lanes. The throughput goal follows the lane count, ceil(1008 / 24) x 64 = 2,688 cycles a symbol. The chain length of 1,000 flops in the test plan is our own choice and sets no lane count.
 
@@ -154,3 +162,4 @@ Known weaknesses
 ----------------
 
 - The winning lag of each PSS position is taken from the last half-frame alone. For a weak cell that fades in that half-frame the stored lag can be up to 6 samples off, and the CRS measurement of that cell then loses power.
+- After the scheduler clears the 64 contexts, the context port's write strobe stays high until the scheduler's gate next opens, so context 63 is written with zeros a second time. The write is harmless, since it writes what the clearing wrote, and the scheduler's unit bench checks the registers below the gate only inside jobs for this reason.

@@ -210,6 +210,51 @@ cells).
      - 3 tracks
      - 0
      - 41,296 um2, 57%
+   * - r14
+     - 61,333 cells by synthesis: FFT lanes with two input buffers and a sum tree, multiplier bypass at W^0
+     - routed; power of ``measure`` and ``full_load``
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 1 track
+     - 0
+     - 41,296 um2, 58%
+   * - r15
+     - 62,000 cells by synthesis: r14 with FFT gates by stage, CRS stages behind valid flags and its gate shut while waiting
+     - routed; power of ``measure`` and ``full_load``
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 2 tracks
+     - 0
+     - 41,296 um2, 58%
+   * - r16
+     - 61,991 cells by synthesis: r15 with the scheduler's gate shut while waiting and the derotation only for a consumer
+     - routed, hold repaired again on the extracted wires (1,356 hold buffers); sign-off slack and power of all workloads
+     - +4.7
+     - 0
+     - +10.0
+     - 1 track
+     - 0
+     - 41,296 um2, 58%
+   * - r17
+     - as r16
+     - r16 from global routing on, the routed hold repair padding only missed ends (2 hold buffers); scan chains of 1,013 flops fail the layout check
+     - +1.6 (flow)
+     - 0
+     - not run
+     - 1 track
+     - 0
+     - 41,296 um2, 58%
+   * - r18
+     - 59,644 cells by sign-off's count: FFT lanes with one input buffer and a register of first-level sums (224 registers fewer than r16)
+     - routed, whole sign-off (see the release record)
+     - +12.4
+     - 0
+     - +7.1
+     - 1 track
+     - 0
+     - 41,296 um2, 57%
 
 Records:
 
@@ -239,14 +284,17 @@ Records:
   recovery bring ``idle`` to 8.2%; ``measure`` stays at 79.4%.
 - ``r11_measure_power.rst``: the measure power share at its cause, with the
   full-load run brought to the specification's full load (r11 to r13).
+- ``r14_fft_energy.rst``: the FFT's energy per transform, the units that ran
+  without work in ``measure``, and the cause of the hold gap between the
+  flow and sign-off at the SRAM data inputs.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
 frozen outline; r08 was the database of the first recorded whole sign-off, and
-r10 that of the second. r13 is the closing layout, the database of the current
-whole sign-off (SIGNOFF PASS) and of ``runs/signoff.csv``. Its power and IR drop
-by workload are in ``r13_workloads.rst``, and ``ci_lanes.rst`` records the
-timing of the CI stages.
+r10 that of the second. r13 was the closing layout of release 1.0, and its
+power and IR drop by workload are in ``r13_workloads.rst``. r18 is the closing
+layout of release 1.1, the database of the current whole sign-off and of
+``runs/signoff.csv``. ``ci_lanes.rst`` records the timing of the CI stages.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers
