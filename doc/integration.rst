@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ncs_top`` is delivered as a flat hard macro of 168.048 x 251.100 um in ASAP7, with one core clock at 940 ps, an asynchronous APB clock, eleven SRAMs and full scan. Its ports and their protocols are specified in ``doc/interface.rst``. The figures below come from layout run r13, on which the whole sign-off passes. One target of the specification, the ``measure`` power share, is missed (see Open items and known weaknesses).
+``ncs_top`` is delivered as a flat hard macro of 168.048 x 251.100 um in ASAP7, with one core clock at 940 ps, an asynchronous APB clock, eleven SRAMs and full scan. Its ports and their protocols are specified in ``doc/interface.rst``. The figures below come from layout run r18.
 
 Views
 -----
@@ -46,13 +46,13 @@ Views
 
 The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The SPEF is in ns and pF.
 
-- The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The ASAP7 kit has one set of RC rules, and the sign-off times both its slow and its fast corner with them. There is no min RC corner, so ``ncs_top.min.spef`` is the same extraction as ``ncs_top.max.spef``, with one comment line at its top that says so. The two names are kept for tools that expect a max and a min file. On r13 the extraction equals the sign-off's parasitics byte for byte, apart from the date line.
-- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_crs.buffer_i[0][131]`` on ``clk`` and ``u_apb.apb_prdata[20]`` on ``pclk``. At FF that ``clk`` register is 0.9 ps ahead of the mean, which the sign-off, choosing again at each corner, does not see.
+- The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The ASAP7 kit has one set of RC rules, and the sign-off times both its slow and its fast corner with them. There is no min RC corner, so ``ncs_top.min.spef`` is the same extraction as ``ncs_top.max.spef``, with one comment line at its top that says so. The two names are kept for tools that expect a max and a min file. On r18 the extraction equals the sign-off's parasitics byte for byte, apart from the date line.
+- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_pss.entry_position[1][0][7]`` on ``clk`` and ``u_apb.bridge_wdata[28]`` on ``pclk``. At FF that ``clk`` register is 1.8 ps ahead of the mean, which the sign-off, choosing again at each corner, does not see.
 - The models are written one corner to a session, since with several corners loaded the fast model gets the slow delays. They come from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the clock port's driver into every arc. Their delays include the block's derates (5%, and 10% on the SRAMs). Shift timing is in the shift SDC only.
 - The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
 - The GDS holds the SRAMs as empty cells, because the platform has no layout of them. The chip's GDS merge must supply them.
 
-Views of r13, as ``make views`` printed them:
+Views of r18, as ``make views`` printed them:
 
 .. list-table::
    :header-rows: 1
@@ -61,26 +61,26 @@ Views of r13, as ``make views`` printed them:
      - Size
      - Content
    * - GDS
-     - 92.9 MB
-     - 309 cells, 43 layers, 925,805 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
+     - 93.9 MB
+     - 321 cells, 43 layers, 930,142 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
    * - LEF
      - 40 kB
      - 219 signal pins (186 on M4, 33 on M5), VDD with 38 and VSS with 39 shapes on M8 and M9, obstructions on M1 to M7
    * - Netlist
      - 9.0 MB
-     - 70,692 cells and 11 SRAMs, 75,340 nets
+     - 70,207 cells and 11 SRAMs, 74,888 nets
    * - SPEF, each
-     - 104.0 MB
-     - 74,632 nets, every net of the netlist but the 708 with one pin
+     - 105.2 MB
+     - 74,133 nets, every net of the netlist but the 755 with one pin
    * - SDC, ``func`` and ``shift``
-     - 93 kB and 94 kB
-     - setup slack +14.1 ps (``func``) and +2,444.0 ps (``shift``) at SS when read back, as in the sign-off
+     - 96 kB each
+     - setup slack +12.4 ps (``func``) and +2,448.2 ps (``shift``) at SS when read back, as in the sign-off
    * - Liberty, each corner
      - 185 to 186 kB
      - 219 pins, 318 timing groups of 636 arcs (100 setup, 98 hold, 116 clock to output, 4 clock tree)
    * - Scan chains
-     - 567 kB
-     - 16 chains, 14,868 flops
+     - 575 kB
+     - 16 chains, 15,063 flops
 
 Clocks
 ------
@@ -106,7 +106,7 @@ Clocks
 
 ``pclk`` is asynchronous to ``clk``, and either clock may stop. Setup uncertainty is 28 ps and hold uncertainty 8 ps on both. Every crossing between the two is bounded by one ``clk`` period of delay with no hold check.
 
-The block has its own clock tree from each port. Seen from the ``clk`` pin on r13:
+The block has its own clock tree from each port. Seen from the ``clk`` pin on r18:
 
 .. list-table::
    :header-rows: 1
@@ -117,42 +117,42 @@ The block has its own clock tree from each port. Seen from the ``clk`` pin on r1
      - FF
      - Source
    * - Latest arrival at a register or SRAM, port driven by ``BUFx8_ASAP7_75t_R``
-     - 306.7 ps
+     - 319.3 ps
      -
      -
      - ``scripts/clock_insertion.tcl`` (limit 350 ps)
    * - Skew over those sinks
-     - 39.4 ps
+     - 37.1 ps
      -
      -
      - ``scripts/clock_insertion.tcl`` (limit 80 ps)
    * - Mean arrival at the registers, ``clk``
-     - 267.1 ps
-     - 199.6 ps
-     - 161.7 ps
+     - 276.1 ps
+     - 207.1 ps
+     - 168.4 ps
      - sign-off
    * - Mean arrival at the registers, ``pclk``
-     - 143.5 ps
-     - 106.0 ps
-     - 85.1 ps
+     - 143.6 ps
+     - 106.2 ps
+     - 85.4 ps
      - sign-off
    * - Clock tree path in the model, ``clk``, min and max (rise)
-     - 226.5, 274.9 ps
-     - 170.1, 209.4 ps
-     - 138.7, 174.1 ps
+     - 238.9, 289.3 ps
+     - 180.0, 222.1 ps
+     - 145.1, 185.1 ps
      - ``ncs_top_*.lib``
    * - Clock tree path in the model, ``pclk``, min and max (rise)
-     - 121.6, 132.6 ps
-     - 92.4, 101.1 ps
-     - 75.8, 83.2 ps
+     - 122.4, 134.2 ps
+     - 92.7, 102.1 ps
+     - 75.8, 83.8 ps
      - ``ncs_top_*.lib``
 
-The model's figures are lower than the script's because the model has no driver on the port, which costs about 17 ps at SS. With the same parasitics and no driver the script reads 251.1 to 288.7 ps at SS, and the model's maximum of 274.9 ps equals that latest arrival without its 5% late derate.
+The model's figures are lower than the script's because the model has no driver on the port, which costs about 17 ps at SS. With the same parasitics and no driver the script reads 266.1 to 303.9 ps at SS, and the model's maximum of 289.3 ps is that latest arrival without its 5% late derate, to within 0.1 ps.
 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The front end and the modem DSP are balanced to the same tree, so the chip's registers at the ports must see ``clk`` at about the block's mean arrival (267.1 ps after the pin at SS). In the SDC this is ``-reference_pin`` on a register near that mean. The models carry the same fact as clock tree paths and as port checks against the pin, which is why ``fe_*`` has hold checks of up to 197 ps at SS and 117 ps at FF. A top whose registers are clocked well before the block's would see those as hold misses.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The front end and the modem DSP are balanced to the same tree, so the chip's registers at the ports must see ``clk`` at about the block's mean arrival (276.1 ps after the pin at SS). In the SDC this is ``-reference_pin`` on a register near that mean. The models carry the same fact as clock tree paths and as port checks against the pin, which is why ``fe_*`` has hold checks of up to 209 ps at SS and 133 ps at FF. A top whose registers are clocked well before the block's would see those as hold misses.
 
 .. list-table::
    :header-rows: 1
@@ -212,16 +212,16 @@ The block is full scan in 16 chains of ``SDFH`` flops, which shift on the rising
      - Flops in all
    * - 0 to 14
      - ``clk``
-     - 981 to 986
-     - 14,779
+     - 997 to 999
+     - 14,974
    * - 15
      - ``pclk``
      - 89
      - 89
 
-The longest chain takes 986 shift cycles, 4.93 us at 200 MHz. Chains 5, 6, 10, 11, 12 and 15 invert from ``scan_in`` to ``scan_out``, and the others do not. ``ncs_top_scan_chains.txt`` lists each chain's flops from ``scan_in`` to ``scan_out``. On r13 the lengths and polarities equal what ``scripts/scan_shift.py`` measured by flushing every chain in simulation.
+The longest chain takes 999 shift cycles, 4.995 us at 200 MHz. Chains 0, 1, 2, 5, 7, 8, 9, 10, 13, 14 and 15 invert from ``scan_in`` to ``scan_out``, and the others do not. ``ncs_top_scan_chains.txt`` lists each chain's flops from ``scan_in`` to ``scan_out``. On r18 the lengths and polarities equal what ``scripts/scan_shift.py`` measured by flushing every chain in simulation.
 
-``scan_en`` reaches 15,540 pins (the scan enable of 14,868 flops and the test enable of 672 clock gates) through its own tree, which stitching built as a root, 3 trunk, 41 branch and 648 leaf buffers. After repair the final netlist has 1,882 buffers and inverters on it, in up to 16 levels. The tree is timed in ``shift`` with the scan port budget.
+``scan_en`` reaches 15,796 pins (the scan enable of 15,063 flops and the test enable of 733 clock gates) through its own tree, which stitching built as a root, 3 trunk, 42 branch and 659 leaf buffers. After repair the final netlist has 926 buffers and inverters on it, in up to 15 levels. The tree is timed in ``shift`` with the scan port budget.
 
 Power
 -----
@@ -230,7 +230,7 @@ The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8
 
 The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
 
-The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r13 read 2.08% on VDD and 1.74% on VSS at its full-load power of 65.5 mW, so 2.60% and 2.18% at 1.25 times full load. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.60 of the 3% on VDD and 2.18 on VSS, and the chip's drop to the bumps must fit in the remaining 0.40% (2.5 mV) on VDD and 0.82% (5.2 mV) on VSS, because the drops of the levels add.
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r18 read 2.05% on VDD and 1.65% on VSS at its full-load power of 61.4 mW, so 2.56% and 2.07% at 1.25 times full load. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.56 of the 3% on VDD and 2.07 on VSS, and the chip's drop to the bumps must fit in the remaining 0.44% (2.8 mV) on VDD and 0.93% (5.9 mV) on VSS, because the drops of the levels add.
 
 Routing
 -------
@@ -241,16 +241,15 @@ Estimates
 ---------
 
 - The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
-- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r13 it is 65.5 mW at full load, of which 10.0 mW are standard cells, 22.5 mW SRAM Liberty power and 33.0 mW the fixed figure.
-- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, the r13 figures of ``runs/r13_workloads.rst`` give 40.1 mW at full load (10 SRAMs enabled), 24.1 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none). An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
+- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r18 it is 61.4 mW at full load, of which 8.7 mW are standard cells, 19.7 mW SRAM Liberty power and 33.0 mW the fixed figure.
+- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r18 gives 38.8 mW at full load (10 SRAMs enabled), 22.2 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none). An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
 - ``make workload-reports`` prints both totals for each workload (``scripts/power_units.py table``). Both rest on assumed SRAM power, so they and the IR drop are estimates. The power shares count standard cells only.
 - The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
 
 Open items and known weaknesses
 -------------------------------
 
-- The sign-off command passes on r13 (SIGNOFF PASS), and the ``measure`` power share misses its target of 45%, which the sign-off command does not measure. ``signoff/pending`` lists it, and ``README.md`` gives every target against its result.
-- The standard-cell power of ``measure`` is 56.1% of ``full_load`` against 45% (5.68 of 10.12 mW, r13).
+- On r18 the sign-off's bench, size, timing, clock, electrical, power and IR checks pass. The ``measure`` power share, which the sign-off command does not measure, meets its target of 45%: the standard-cell power of ``measure`` is 42.9% of ``full_load`` (3.79 of 8.84 mW, ``scripts/power_share.py``). ``README.md`` gives every target against its result.
 - The SRAMs have typical timing views only, so their paths are estimates at every corner (see Estimates).
-- Hold slack at FF is +3.4 ps inside the block, in both modes. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
+- Hold slack at FF is +7.1 ps inside the block in both modes, worst at the SRAM pin ``u_capture.g_ring[3].u_ring.u_ram/wd_in[36]``. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
 - The winning lag of a PSS position comes from the last half-frame alone (``doc/plan.rst``, Known weaknesses).
