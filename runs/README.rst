@@ -248,7 +248,7 @@ cells).
      - 41,296 um2, 58%
    * - r18
      - 59,644 cells by sign-off's count: FFT lanes with one input buffer and a register of first-level sums (224 registers fewer than r16)
-     - routed, whole sign-off (see the release record)
+     - routed, whole sign-off in the release run of 1.1 (pass, ``r18_release.rst``)
      - +12.4
      - 0
      - +7.1
@@ -287,6 +287,8 @@ Records:
 - ``r14_fft_energy.rst``: the FFT's energy per transform, the units that ran
   without work in ``measure``, and the cause of the hold gap between the
   flow and sign-off at the SRAM data inputs.
+- ``r18_release.rst``: the release run of 1.1 on r18, with the worst setup
+  and hold path of each mode.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the

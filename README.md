@@ -29,7 +29,7 @@ Every figure comes from the run and commit named in its row: the sign-off's slac
 | Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r18 netlist fills 57.3% of the frozen core after repair and the tree | flow, r18 | `b502dc7` | |
 | Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 59,644 at 24 lanes | sign-off on r18 | `b502dc7` | `synth_cells` |
 | SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | bench `full_load` in sign-off on r18 | `b502dc7` | `bench_sss_symbol_cycles` |
-| Router violations, DRC, LVS | none | 0 router violations on r18; DRC and LVS in the release run below | flow, r18; release run | `b502dc7` | |
+| Router violations, DRC, LVS | none | none, pass, pass | flow on r18; release run | `b502dc7` | |
 | Gate-level bench runs, synthesized and final netlist, four starts | all pass | in the release run below | release run | `b502dc7` | |
 
 The power, energy and IR drop of each workload, and the FFT's energy per transform, are in `runs/r14_fft_energy.rst`.
@@ -54,7 +54,13 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Its design and flow files are those of `b502dc7`, from which r18 was built. `make signoff SIGNOFF_FLAGS=--record` is run on a clean checkout of it, and its last line is recorded here when it ends. Release 1.0 is commit `bb9816f` (tag `v1.0`), whose layout r13 passed the whole sign-off with the `measure` share at 56.1%.
+Release 1.1 is commit `d833f9b` (tag `v1.1`). Its design and flow files are those of `b502dc7`, from which r18 was built. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it: it rebuilt the layout from the RTL to GDS (the final DEF and netlist are byte for byte those of r18), ran the whole sign-off beside the project's own checks in 126 minutes, recorded its figures in `runs/signoff.csv`, and compared the table above. The sign-off's verdict was `SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. The last line:
+
+```
+make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 15 of 15 figures agree
+```
+
+Release 1.0 is commit `bb9816f` (tag `v1.0`), whose layout r13 passed the whole sign-off with the `measure` share at 56.1%. The run record of r18, with the worst paths of each mode, is `runs/r18_release.rst`.
 
 ## Layout of the repository
 
