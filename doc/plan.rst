@@ -120,6 +120,47 @@ Static IR drop
 
 The drop must be at most 3% per rail at 1.25 times full-load power, which is 2.4% (15.1 mV at 0.63 V) at full-load power. Each enabled SRAM counts 3 mW, so the SRAM rows set the drop. Supply comes from one 50 um bump array with VDD and VSS alternating, so the nearest bumps of one supply are 70.7 um apart. The bump origin is chosen so that a bump of each supply lies over the SSS metric row and over the capture row (see the integration notes).
 
+Timing of a fading cell
+-----------------------
+
+Release 1.1 took the winning lag of each PSS position from the last half-frame alone (R2-4 in the design review). A weak cell that fades in that half-frame then gets a lag that noise chose, its PSS window t_c can be up to 6 samples off, and every later FFT window of the cell moves with it. A window that starts late takes samples of the next symbol, so RSRP and the SSS metrics lose power. Release 1.2 fixes this. We compared two ways, both with the PSS metric SRAM kept at 2048x39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - Lag record in the PSS metric SRAM
+     - Fine timing from the PSS channel estimate
+   * - Method
+     - For every position and root, keep the lag of the latest half-frame whose term reaches the mean of the earlier terms. The peak finder takes that lag.
+     - After each PSS transform, sum H(n+1) conj(H(n)) over the 60 neighbouring pairs of the 62 PSS subcarriers, turn its phase into a timing offset of -8 to +8 samples (128 / 2 pi samples a radian), and move the SSS and CRS windows of the cell and its stored reference by that offset.
+   * - Storage
+     - 300 of the 848 unused words of ``u_metric`` (addresses 1,200 to 1,499), four positions a word, and one 24-bit register
+     - two accumulators of about 40 bits, the offset in each context word
+   * - Cells (estimate)
+     - about 400: a 24-bit lag-word register and three control flops, three 4 x 13-bit products with 17-bit comparators, the word address adder and wider address and data multiplexers
+     - about 2,000 with one complex multiplier, or about 700 with one real multiplier used 240 times a transform, plus the phase quantizer (16 comparisons against tangent constants) and the window adders of the scheduler
+   * - Cycles
+     - none added to a search: one read of ``u_metric`` per four positions from the second half-frame on and one write per four positions before the last half-frame, in the 320 cycles between positions
+     - 60 to 240 cycles added to every PSS transform. The three transforms of a job take up to 1,290 cycles today, in a sweep of 2,688 at 24 lanes, so it fits at 24 lanes but not at 48.
+   * - Power in ``measure``
+     - none: no search runs there, and the PSS unit is not clocked
+     - none: a measurement runs CRS transforms only
+   * - Power in ``full_load``
+     - none: no search runs there
+     - the slope sum on 8 PSS transforms of the 30.5 us window, a few tens of uW estimated
+   * - What it corrects
+     - the lag of a cell that faded in the last half-frame of an N > 1 search, before the candidate is written
+     - every detected cell's window to one sample, in every window, but not the search result itself, and not a cell whose PSS is faded in the detection window
+   * - Outputs changed
+     - ``peak_lag``, and so t_c, of positions whose last half-frame lost to an earlier one
+     - the timing of every detected cell, so every detection and measurement result
+
+We chose the lag record. It costs about a fifth of the cells, adds no cycle to any job and no power to either power workload, and stays inside one unit and its existing memory. It mends the search result where the fault arises, so the candidate context, the capture window and every later FFT window are right from the start. The fine-timing estimate would also correct the 2-sample grid of the lags and slow drift, but it changes every detection result and adds work to the FFT's busiest path. A third way, per-lag sums kept only for the positions that the search keeps, does not work on a live stream: the kept positions are known only after the last half-frame, so the sums of the earlier ones would have to be kept for every position (4,800 words) or the search run twice.
+
+The rule keeps the lag of a half-frame only when its term, times the number of earlier half-frames, is at least the stored sum. A cell that fades in the last half-frame keeps the lag of a strong one, and a steady cell follows its latest half-frame that is not below its mean. With N = 1 the result is exactly that of release 1.1. The arithmetic, the word layout and the schedule are in the PSS section.
+
 Test
 ----
 
@@ -153,6 +194,8 @@ Changes after freeze, each with the report that asked for it:
      - Same report: the scheduler's gate was open in 99.5% of the ``measure`` cycles, and its 43 clock buffers drew 0.34 mW while its registers drew 0.11 mW.
    * - The capture unit derotates a sample only for a capture window or while a PSS search starts or runs (``rtl/ncs_capture.sv``, ``rtl/ncs_top.sv``).
      - Same report: the derotation ran for every sample, in 35% of the cycles of both windows (0.20 mW), with no capture and no search running.
+   * - The PSS correlator keeps a lag record for every position and root in unused words of its metric SRAM, and the peak finder takes the recorded lag in place of the last half-frame's (``rtl/ncs_pss.sv``, ``model/ncs_model/pss.py``, plan in "Timing of a fading cell" above).
+     - Design review R2-4: a weak cell that fades in the last half-frame of a search was timed up to 6 samples off, which the bench case ``fade`` shows on release 1.1.
 
 The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze, 57.4% after repair and the tree on the closing layout of release 1.0 (r13), and 57.3% on that of release 1.1 (r18). The layout check in CI holds the core to the frozen size and reports that share.
 
@@ -161,5 +204,5 @@ The outline stays frozen through later changes. With the clock gates that synthe
 Known weaknesses
 ----------------
 
-- The winning lag of each PSS position is taken from the last half-frame alone. For a weak cell that fades in that half-frame the stored lag can be up to 6 samples off, and the CRS measurement of that cell then loses power.
+- The lag of each PSS position comes from the latest half-frame whose term reaches the mean of the earlier ones. A cell that is weak in every half-frame still gets a lag that noise can move, and the lags keep the 2-sample grid of the decimated correlation.
 - After the scheduler clears the 64 contexts, the context port's write strobe stays high until the scheduler's gate next opens, so context 63 is written with zeros a second time. The write is harmless, since it writes what the clearing wrote, and the scheduler's unit bench checks the registers below the gate only inside jobs for this reason.

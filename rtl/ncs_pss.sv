@@ -22,6 +22,7 @@ module ncs_pss (
 );
 
   localparam logic [10:0] LAST_POSITION = 11'd1199;
+  localparam logic [10:0] FIRST_LAG_WORD = 11'd1200;
   localparam logic [6:0] LAST_READ = 7'd65;
   localparam logic [6:0] LINE_LENGTH = 7'd64;
   localparam logic [12:0] METRIC_MAX = 13'd8191;
@@ -129,6 +130,20 @@ module ncs_pss (
   logic        read_done;
   logic [38:0] stored;
   logic        last_group;
+
+  // LAG RECORD
+  logic [23:0] lag_word;              // recorded lags of four positions, 6 bits each
+  logic [23:0] lag_previous;
+  logic        lag_read_due;
+  logic        lag_write_due;
+  logic        lag_read;
+  logic        lag_write;
+  logic        lag_read_done;
+  logic [10:0] lag_address;
+  logic [12:0] term [3];
+  logic [16:0] weighted_term [3];
+  logic [2:0]  lag_taken;
+  logic [1:0]  recorded_lag [3];
 
   // PEAKS
   logic        peak_insert;
@@ -511,26 +526,41 @@ module ncs_pss (
   end
 
   // METRIC MEMORY READ-MODIFY-WRITE
+  // The lag word of positions 4g to 4g + 3 is read at 4g and written back at
+  // 4g + 3. The last half-frame writes none, because no search reads it.
+  assign lag_read_due = update_step[0] & (metric_half != 5'd0) & (metric_position[1:0] == 2'd0);
+  assign lag_write_due = update_step[3] & (metric_half != last_half) & (metric_position[1:0] == 2'd3);
+  assign lag_address = FIRST_LAG_WORD + 11'(metric_position[10:2]);
+
   // The read-modify-write uses the group maxima and metric tags without copies.
   // They change again only with the next group's first metric, more than 60
-  // cycles after the write.
+  // cycles after the last access.
   always_ff @(posedge unit_clock) begin
     if (reset || search_start) begin
       update_step <= '0;
       metric_read <= 1'b0;
       metric_write <= 1'b0;
       read_done <= 1'b0;
+      lag_read <= 1'b0;
+      lag_write <= 1'b0;
+      lag_read_done <= 1'b0;
     end else begin
       update_step <= {update_step[3:0], group_done};
       metric_read <= group_done & (metric_half != 5'd0);
       metric_write <= update_step[2];
       read_done <= metric_read;
+      lag_read <= lag_read_due;
+      lag_write <= lag_write_due;
+      lag_read_done <= lag_read;
     end
   end
 
+  // The address returns to word p after a lag read, for the metric write.
   always_ff @(posedge unit_clock) begin
-    if (group_done) begin
+    if (group_done || lag_read) begin
       metric_address <= metric_position;
+    end else if (lag_read_due || lag_write_due) begin
+      metric_address <= lag_address;
     end
     if (update_step[1]) begin
       stored <= read_done ? metric_rdata : '0;
@@ -538,19 +568,59 @@ module ncs_pss (
     // Each half-frame adds at most 8191 / N, so the sum never passes 8191.
     if (update_step[2]) begin
       for (int root = 0; root < 3; root++) begin
-        metric_wdata[13*root +: 13] <= stored[13*root +: 13] + (maxima[root] >> log2n);
+        metric_wdata[13*root +: 13] <= stored[13*root +: 13] + term[root];
       end
+    end
+    if (lag_write_due) begin
+      metric_wdata <= {15'd0, lag_word};
     end
   end
 
   ncs_sram_2048x39 u_metric (
     .clk   (clk),
-    .read  (metric_read),
-    .write (metric_write),
+    .read  (metric_read | lag_read),
+    .write (metric_write | lag_write),
     .addr  (metric_address),
     .wdata (metric_wdata),
     .rdata (metric_rdata)
   );
+
+  // LAG RECORD
+  // Half-frame h takes over the lag when h times its term reaches the sum of
+  // the earlier terms. Half-frame 0 always does, since its stored sum is zero.
+  always_comb begin
+    for (int root = 0; root < 3; root++) begin
+      term[root] = maxima[root] >> log2n;
+      weighted_term[root] = 17'(metric_half[3:0]) * 17'(term[root]);
+      lag_taken[root] = (weighted_term[root] >= 17'(stored[13*root +: 13]));
+    end
+  end
+
+  assign lag_previous = lag_read_done ? metric_rdata[23:0] : lag_word;
+
+  always_ff @(posedge unit_clock) begin
+    if (update_step[2]) begin
+      lag_word <= lag_previous;
+      for (int field = 0; field < 4; field++) begin
+        for (int root = 0; root < 3; root++) begin
+          if (metric_position[1:0] == 2'(field) && lag_taken[root]) begin
+            lag_word[6*field + 2*root +: 2] <= maxima_lag[root];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int root = 0; root < 3; root++) begin
+      case (metric_position[1:0])
+        2'd0: recorded_lag[root] = lag_word[2*root +: 2];
+        2'd1: recorded_lag[root] = lag_word[6 + 2*root +: 2];
+        2'd2: recorded_lag[root] = lag_word[12 + 2*root +: 2];
+        default: recorded_lag[root] = lag_word[18 + 2*root +: 2];
+      endcase
+    end
+  end
 
   assign last_group = (metric_position == LAST_POSITION) & (metric_half == last_half);
 
@@ -595,7 +665,7 @@ module ncs_pss (
           end else if (beats[rank]) begin
             entry_metric[root][rank] <= candidate;
             entry_position[root][rank] <= metric_position;
-            entry_lag[root][rank] <= maxima_lag[root];
+            entry_lag[root][rank] <= recorded_lag[root];
           end
         end
       end
@@ -623,6 +693,8 @@ module ncs_pss (
     if (!reset) begin
       assert (!(shift && evaluating))
         else $error("%m: delay line shifted while a lag was evaluated");
+      assert (!(metric_read && lag_read) && !(metric_write && lag_write))
+        else $error("%m: metric and lag word accessed in one cycle");
     end
   end
 

@@ -1,7 +1,7 @@
 PSS correlator
 --------------
 
-``ncs_pss`` searches the derotated stream for the primary synchronization signals of the three roots. It decimates the stream to 0.96 Msps, correlates every decimated lag with the time-domain PSS of root 25 and of the conjugate pair 29 and 34, keeps the largest of the four lags in each group of eight input samples, sums these metrics over N half-frames in the PSS metric SRAM, and keeps the four strongest positions of each root from the last half-frame.
+``ncs_pss`` searches the derotated stream for the primary synchronization signals of the three roots. It decimates the stream to 0.96 Msps, correlates every decimated lag with the time-domain PSS of root 25 and of the conjugate pair 29 and 34, keeps the largest of the four lags in each group of eight input samples, and sums these metrics over N half-frames in the PSS metric SRAM. Beside each sum it keeps a lag record, the winning lag of the latest half-frame that was not weak for that position and root. During the last half-frame it keeps the four strongest positions of each root, each with its recorded lag.
 
 Ports
 ~~~~~
@@ -79,6 +79,7 @@ The model is ``pss.search`` in ``model/ncs_model/pss.py``, bit exact.
 - The lag metric is m = min(8191, (a^2 + b^2) >> (8 + shift mod 2)), where a = min(2048, |I| >> (2 + floor(shift / 2))) and b likewise for Q. This is about |C|^2 / 2^(12 + shift). The magnitudes keep four bits below the square root of the metric, and 2048 already saturates the metric, so two 12-bit squarers are enough.
 - At shift 0 the metric saturates at |C| of about 5,800, and at shift 31 at about 2.7 x 10^8, above the largest possible correlation. A cell at an rms amplitude of 2,000 peaks near 6,000 at shift 22.
 - Per root, the largest metric of the four lags of position p = k / 4 is kept, the first lag on a tie, together with its lag k mod 4.
+- Half-frame h (0 to N - 1) adds the term t_h = m >> log2n of this maximum to the sum S of the earlier terms. It also replaces the recorded lag with its own lag when h t_h >= S, which half-frame 0 always does. The recorded lag is therefore that of the latest half-frame whose term reaches the mean of the earlier terms. The product h t_h is at most 15 x 8,191, so 17 bits.
 
 Outside the search base the delay line reads as zero. Lags k = 0 to 62 of the first half-frame therefore see only part of their window, which affects positions 0 to 15 of the first half-frame only.
 
@@ -106,20 +107,46 @@ A lag is evaluated in 74 cycles after its shift, and the next shift comes at lea
      - roots 25, 29 and 34 issued to the metric pipeline
    * - 79
      - last maximum updated
-   * - 80 to 85
-     - after lag 3 only: read of word p, add, write of word p, peak insertion
+   * - 81
+     - read of word p, from half-frame 1 on
+   * - 82
+     - read of lag word 1,200 + (p >> 2), from half-frame 1 on and for p mod 4 = 0
+   * - 83
+     - add, lag comparison, update of the lag field of p
+   * - 84
+     - write of word p, peak insertion in the last half-frame
+   * - 85
+     - write of the lag word, for p mod 4 = 3 and before the last half-frame
 
-Each position costs one read and one write of ``u_metric`` per 8 input samples, and the first half-frame writes without reading. The metric pipeline and the memory access run while the next lag is evaluated. They read the group maxima and the position without copies, because these change only with the next group's first metric, at least 157 cycles after the shift of the group's last lag.
+Cycles 81 to 85 follow lag 3 of a position only. Each position costs one read and one write of ``u_metric`` per 8 input samples, and the first half-frame writes without reading. The lag word adds one read per four positions from half-frame 1 on and one write per four positions before the last half-frame, so a search with N = 1 makes no lag access. Every access has its own cycle, and no cycle both reads and writes. The metric pipeline and the memory access run while the next lag is evaluated. They read the group maxima and the position without copies, because these change only with the next group's first metric, at least 157 cycles after the shift of the group's last lag.
 
 Metric memory
 ~~~~~~~~~~~~~
 
 Word p (0 to 1,199) of ``u_metric`` holds {root 34, root 29, root 25} in bits 38:26, 25:13 and 12:0. Half-frame 0 writes m >> log2n, and every later half-frame adds m >> log2n to the stored value. Each term is at most 8191 / N, so a sum of N terms never exceeds 8,191 and no saturation is needed. A full-scale cell at N = 16 reaches 16 x 511 = 8,176.
 
+Words 1,200 to 1,499 hold the lag record, four positions a word. Position p is in word 1,200 + (p >> 2), in the field j = p mod 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 6j + 1 : 6j
+     - recorded lag of root 25
+   * - 6j + 3 : 6j + 2
+     - recorded lag of root 29
+   * - 6j + 5 : 6j + 4
+     - recorded lag of root 34
+   * - 38:24
+     - written as zero
+
+The word is held in the 24-bit register ``lag_word`` while its four positions pass. Position 4g reads it from half-frame 1 on, each position updates its own field, and position 4g + 3 writes it back. In half-frame 0 nothing is read, and every field is replaced before the write. The last half-frame writes no lag word, since no search reads it. Words 1,500 to 2,047 are not used.
+
 Peak finder
 ~~~~~~~~~~~
 
-During the last half-frame each final sum goes to the peak finder of its root, with the position and the lag from the last half-frame. The four entries of a root are sorted by metric, with the valid ones first. A new sum goes in at the first entry that is invalid or holds a smaller sum, and the entries below move down by one. An equal sum never displaces an entry, so among equal sums the earliest position ranks first. All three roots insert in the same cycle. The entries are cleared by ``search_start`` and hold until the next one.
+During the last half-frame each final sum goes to the peak finder of its root, with the position and the recorded lag after this half-frame's update. The four entries of a root are sorted by metric, with the valid ones first. A new sum goes in at the first entry that is invalid or holds a smaller sum, and the entries below move down by one. An equal sum never displaces an entry, so among equal sums the earliest position ranks first. All three roots insert in the same cycle. The entries are cleared by ``search_start`` and hold until the next one.
 
 Clocks
 ~~~~~~
@@ -134,7 +161,7 @@ Clocks
    * - ``u_unit_gate``
      - 1
      - ``search_start``, ``search_busy``, ``search_done``
-     - control, counters, metric memory access
+     - control, counters, metric memory access, lag record
    * - ``u_line_gate``
      - 2
      - a delay line shift
@@ -155,19 +182,23 @@ Special cases and limitations
 
 - A ``search_start`` during a search restarts it. Evaluations and memory accesses in flight are dropped.
 - While ``reset`` is high the inputs are ignored. The reset ends any search without ``search_done`` and clears the peak entries.
-- The stored lag of a peak comes from the last half-frame only. For a weak cell in a fading channel the last half-frame's best lag can differ from the lag that dominates the sum, so t_c can be off by up to 6 samples. The later stages see this as a timing error of their FFT windows.
+- A cell that fades in the last half-frame keeps the lag of its latest strong half-frame, because the faded term stays below the mean of the earlier ones. This also holds when it fades in other half-frames too, before or after its first strong one, as long as the strong terms dominate the earlier sum.
+- The rule takes the latest half-frame that reaches the mean, not the strongest one. A half-frame just above the mean whose best lag was chosen by noise therefore still replaces a good lag. For a cell that is near the noise in every half-frame the recorded lag is as random as each half-frame's best lag, and t_c can still be off by up to 6 samples.
+- With N = 1 the recorded lag is the lag of the only half-frame, as it was before the lag record.
+- A restart leaves stale lag words in the memory. They are never read, because half-frame 0 writes every word before half-frame 1 reads it.
 - A cell whose PSS window starts less than 126 samples before the end of a half-frame (t_c of 9,474 or more) has its first occurrence partly before ``search_base``. With N = 1 it is found only with a reduced metric, and with N > 1 only its first half-frame's term is reduced.
 
 Assertions
 ~~~~~~~~~~
 
 - The delay line never shifts while a lag is evaluated, from the shift until its last root is issued (``fe_valid`` at most once in 40 cycles guarantees 80 cycles between shifts).
+- A metric word and a lag word are never read, or written, in the same cycle.
 - The SRAM wrapper checks that read and write are never both high and that no enable comes without an access.
 
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/pss/run.py`` renders LTE streams with ``model/ncs_model/scenario.py``, runs ``tb_pss.sv`` in Verilator at one sample in 40 cycles, and compares all 12 peak entries and ``search_base`` with ``pss.search``. It also checks that the model finds each cell within 2 samples of its timing (except in ``ties``, where the saturated sidelobes of the strong cell tie with its peak) and checks the busy and done handshake.
+``tests/unit/pss/run.py`` renders LTE streams with ``model/ncs_model/scenario.py``, runs ``tb_pss.sv`` in Verilator at one sample in 40 cycles, and compares all 12 peak entries and ``search_base`` with ``pss.search``. It also checks that the model finds each cell within 2 samples of its timing (except in ``ties``, where the saturated sidelobes of the strong cell tie with its peak) and checks the busy and done handshake. For a faded cell it prints the timing error with the last half-frame's lag and with the recorded lag, and fails if the first is within 2 samples, since the case would then not test the record.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +233,8 @@ Verification
      - 153,645
      - 6,145,814
      - 14 s
+   * - ``fade``
+     - a cell at rms amplitude 2,000 (NID 40) faded by 25 dB in the last of N = 4 half-frames, and a steady cell of another root, noise 500. With the last half-frame's lag its t_c is 6 samples off, with the recorded lag it is exact.
+     - 38,445
+     - 1,537,814
+     - 3 s

@@ -99,11 +99,11 @@ def metric(i, q, shift):
     return np.minimum((a * a + b * b) >> (2 * FRACTION_BITS + (shift & 1)), METRIC_MAX)
 
 
-def search(rot, log2n, shift):
-    """The 12 peak entries (valid, position, lag, metric) in peak_index order.
+def group_maxima(rot, log2n, shift):
+    """Largest lag metric of each position and its lag, the first lag on a tie.
 
-    rot holds the derotated samples from search_base on, at least
-    9600 * 2^log2n of them.
+    Both arrays are indexed (root, half-frame, position). rot holds the
+    derotated samples from search_base on, at least 9600 * 2^log2n of them.
     """
     half_frames = 1 << log2n
     samples = HALF_FRAME * half_frames
@@ -112,21 +112,42 @@ def search(rot, log2n, shift):
         raise ValueError(f"search over {half_frames} half-frames needs {samples} samples")
     correlation = correlate(decimate(rot[:samples]))
     metrics = metric(correlation[:, 0], correlation[:, 1], shift)
-
-    # Largest lag of each position, the first on a tie
     grouped = metrics.reshape(ROOTS, half_frames, POSITIONS, LAGS)
-    lags = np.argmax(grouped, axis=3)
-    best = np.max(grouped, axis=3)
+    return np.max(grouped, axis=3), np.argmax(grouped, axis=3)
 
-    # Half-frame sums, each term at most 8191 / N so that the total fits 13 bits
-    sums = np.sum(best >> log2n, axis=1)
+
+def lag_record(best, lags, log2n):
+    """Half-frame sums and recorded lags, both indexed (root, position).
+
+    Each term is best >> log2n, at most 8191 / N, so that the sum fits 13 bits.
+    Half-frame h replaces the recorded lag when h times its term reaches the
+    sum of the earlier terms, which half-frame 0 always does.
+    """
+    terms = best >> log2n
+    sums = np.zeros(terms[:, 0].shape, dtype=np.int64)
+    record = np.zeros(terms[:, 0].shape, dtype=np.int64)
+    for half in range(terms.shape[1]):
+        take = half * terms[:, half] >= sums
+        record = np.where(take, lags[:, half], record)
+        sums += terms[:, half]
+    return sums, record
+
+
+def search(rot, log2n, shift):
+    """The 12 peak entries (valid, position, lag, metric) in peak_index order.
+
+    rot holds the derotated samples from search_base on, at least
+    9600 * 2^log2n of them.
+    """
+    best, lags = group_maxima(rot, log2n, shift)
+    sums, record = lag_record(best, lags, log2n)
 
     # Four largest per root, an equal sum never displacing an earlier one
     peaks = []
     for root in range(ROOTS):
         order = sorted(range(POSITIONS), key=lambda position: (-int(sums[root, position]), position))
         for position in order[:PEAKS_PER_ROOT]:
-            peaks.append((True, position, int(lags[root, -1, position]), int(sums[root, position])))
+            peaks.append((True, position, int(record[root, position]), int(sums[root, position])))
     return peaks
 
 

@@ -31,18 +31,21 @@ FRAME = 2 * pss.HALF_FRAME
 PSS_WINDOW = 832
 BASE_OFFSET = 37
 TIMING_TOLERANCE = 2
+FADE_DB = 25.0
 
 
 class Case:
     """One search: its stream, the commands that drive it and the cells that must be found."""
 
-    def __init__(self, name, log2n, shift, cells, noise, start_time=0, interruptions=(), must_find=True):
+    def __init__(self, name, log2n, shift, cells, noise, start_time=0, interruptions=(), must_find=True, faded=()):
         """A search from the first subframe mark, or from the first mark after the
-        last interruption: (sample index, restart or reset) in increasing order."""
+        last interruption: (sample index, restart or reset) in increasing order.
+        The faded cells are FADE_DB down in the last half-frame of the search."""
         self.name = name
         self.log2n = log2n
         self.shift = shift
-        self.cells = cells
+        self.cells = list(cells) + list(faded)
+        self.faded = list(faded)
         self.start_time = start_time
         self.interruptions = list(interruptions)
         self.must_find = must_find
@@ -53,6 +56,15 @@ class Case:
         length = self.base + pss.HALF_FRAME * (1 << log2n) + 8
         stream = scenario.Scenario(samples=length, cells=cells, noise=noise, subframe_phase=BASE_OFFSET, seed=7)
         self.iq, self.marks = scenario.render(stream)
+
+        # Faded cells are added after the rounding of the others
+        fade_start = self.base + pss.HALF_FRAME * ((1 << log2n) - 1)
+        envelope = np.ones(length)
+        envelope[fade_start:] = 10.0 ** (-FADE_DB / 20.0)
+        for cell in self.faded:
+            signal = scenario.cell_signal(cell, length) * envelope
+            self.iq += np.stack([np.rint(signal.real), np.rint(signal.imag)], axis=1).astype(np.int64)
+        self.iq = np.clip(self.iq, -scenario.FULL_SCALE - 1, scenario.FULL_SCALE)
         self.peaks = pss.search(self.iq[self.base:], log2n, shift)
 
     def write(self, folder):
@@ -80,20 +92,37 @@ class Case:
         samples = [f"{i} {q} {int(mark)}\n" for (i, q), mark in zip(self.iq, self.marks)]
         (folder / f"{self.name}_samples.txt").write_text("".join(samples))
 
+    def timing_error(self, cell, position, lag):
+        """Samples between a peak's t_c and the cell's PSS window, modulo a half-frame."""
+        expected = (cell.timing + PSS_WINDOW - self.base) % pss.HALF_FRAME
+        error = (pss.candidate_timing(position, lag) - expected) % pss.HALF_FRAME
+        return min(error, pss.HALF_FRAME - error)
+
     def missed_cells(self):
         """Cells whose timing is not among the model's peaks of their root."""
         missed = []
         for cell in self.cells if self.must_find else []:
             root = cell.nid % 3
-            expected = (cell.timing + PSS_WINDOW - self.base) % pss.HALF_FRAME
             found = False
             for valid, position, lag, _ in self.peaks[4 * root:4 * root + 4]:
-                error = (pss.candidate_timing(position, lag) - expected) % pss.HALF_FRAME
-                if valid and min(error, pss.HALF_FRAME - error) <= TIMING_TOLERANCE:
+                if valid and self.timing_error(cell, position, lag) <= TIMING_TOLERANCE:
                     found = True
             if not found:
                 missed.append(cell.nid)
         return missed
+
+    def fade_errors(self):
+        """Timing error of each faded cell at its nearest peak, with the lag of the
+        last half-frame alone and with the recorded lag."""
+        _, lags = pss.group_maxima(self.iq[self.base:], self.log2n, self.shift)
+        errors = []
+        for cell in self.faded:
+            root = cell.nid % 3
+            entries = [(position, lag) for valid, position, lag, _ in self.peaks[4 * root:4 * root + 4] if valid]
+            position, lag = min(entries, key=lambda entry: self.timing_error(cell, *entry))
+            last_half = int(lags[root, -1, position])
+            errors.append((cell.nid, self.timing_error(cell, position, last_half), self.timing_error(cell, position, lag)))
+        return errors
 
 
 def cell_at(nid, window_start, amplitude, seed):
@@ -123,6 +152,14 @@ def full_scale_case(log2n):
     return Case(f"full_scale_n{1 << log2n}", log2n, 25, cells, 300.0)
 
 
+def fade_case():
+    # Cell 40 fades in the last of four half-frames, where its best lag is one
+    # of the noise. Cell 60 of another root stays steady.
+    steady = [cell_at(60, 7555, 2000.0, 10)]
+    faded = [cell_at(40, 6002, 2000.0, 9)]
+    return Case("fade", 2, 22, steady, 500.0, faded=faded)
+
+
 def ties_case():
     # At this shift the cell and its sidelobes saturate many lags and positions,
     # so the first lag of a group and the earliest positions must win the ties.
@@ -136,6 +173,7 @@ CASES = {
     "ties": ties_case,
     "full_scale_n1": lambda: full_scale_case(0),
     "full_scale_n16": lambda: full_scale_case(4),
+    "fade": fade_case,
 }
 
 
@@ -174,7 +212,15 @@ def main():
         print(output.strip())
         if missed:
             print(f"model missed cells {missed}")
-        if run.returncode != 0 or "BENCH PASS" not in output or "%Error" in output or missed:
+
+        # The last half-frame's lag alone must miss a faded cell, or the case tests nothing
+        unfaded = False
+        for nid, last_half, recorded in case.fade_errors():
+            print(f"cell {nid}: t_c off by {last_half} samples with the last half-frame's lag, {recorded} with the recorded lag")
+            unfaded |= last_half <= TIMING_TOLERANCE
+        if unfaded:
+            print("a faded cell is still timed by its last half-frame")
+        if run.returncode != 0 or "BENCH PASS" not in output or "%Error" in output or missed or unfaded:
             failed.append(name)
     if failed:
         print(f"FAILED: {' '.join(failed)}")
