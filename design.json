@@ -84,6 +84,7 @@
       "+test=full_load",
       "+test=search",
       "+test=detect",
+      "+test=fade",
       "+test=search16"
     ]
   },

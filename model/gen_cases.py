@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import importlib
+import importlib.util
 import sys
 from pathlib import Path
 
@@ -8,7 +10,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ncs_model import lte
-from ncs_model.scenario import Cell, Scenario, pack_samples, render
+from ncs_model.scenario import FULL_SCALE, Cell, Scenario, cell_signal, pack_samples, render
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
@@ -91,6 +93,7 @@ WINDOW_GAP = 2048
 PSS_OFFSET = 834
 PSS_IN_SLOT = lte.window_offset(lte.PSS_SYMBOL)
 LOOP = 2 * HALF_FRAME
+FADE_DB = 25.0
 
 
 def command(op, first, count):
@@ -131,7 +134,7 @@ def detected_context(cell):
 
 
 class Case:
-    def __init__(self, name, scene, watchdog_us):
+    def __init__(self, name, scene, watchdog_us, faded=(), fade_span=None):
         self.name = name
         self.scene = scene
         self.watchdog_us = watchdog_us
@@ -141,7 +144,18 @@ class Case:
         self.lost = set()
         self.waits = []
         self.reports = None
+        self.faded = list(faded)
         iq, marks = render(scene)
+
+        # Faded cells are added after the rounding of the others
+        if faded:
+            envelope = np.ones(scene.samples)
+            if fade_span is not None:
+                envelope[fade_span[0]:fade_span[1]] = 10.0 ** (-FADE_DB / 20.0)
+            for cell in faded:
+                signal = cell_signal(cell, scene.samples) * envelope
+                iq = iq + np.stack([np.rint(signal.real), np.rint(signal.imag)], axis=1).astype(np.int64)
+            iq = np.clip(iq, -FULL_SCALE - 1, FULL_SCALE)
         self.iq = iq
         self.marks = marks
 
@@ -203,9 +217,10 @@ class Case:
         index = (first + np.arange(count)) % len(self.iq)
         return self.iq[index], self.marks[index]
 
-    def expect(self, total_samples):
+    def expect(self, total_samples, engine=None):
         """Reports of the jobs that finish within the run's samples."""
-        from ncs_model import engine
+        if engine is None:
+            from ncs_model import engine
 
         reports = []
         counts = {}
@@ -704,6 +719,91 @@ def case_idle(settings):
     return case, None
 
 
+FADE_STEADY = 132
+FADE_FADED = 217
+
+
+def case_fade(settings, fade=True):
+    # Cell 217 fades by 25 dB in the last of the four half-frames searched and
+    # is back for the detection. Its lag is 0 in the first three half-frames
+    # and 3 in the last, where noise and the steady cell 132 set it, so the last
+    # half-frame alone would time it 6 samples late. Cell 132 of another root
+    # leads the detection window, so its results do not depend on the fade.
+    base = 60
+    end = base + 4 * HALF_FRAME
+    detect_command = end + WINDOW_GAP + 10
+    window = detect_command + WINDOW_LEAD
+    steady = Cell(nid=FADE_STEADY, timing=frame_start(window), amplitude=2000, seed=95)
+    faded = Cell(nid=FADE_FADED, timing=frame_start(window) + 550, amplitude=2000, seed=92)
+    scene = Scenario(samples=5 * HALF_FRAME, cells=[steady], noise=500, subframe_phase=base, seed=23)
+    span = (end - HALF_FRAME, end) if fade else None
+    case = Case("fade", scene, watchdog_us=2500, faded=[faded], fade_span=span)
+    prologue(case)
+    case.write(CFG_SEARCH, cfg_search(2, settings["shift_fade"], settings["threshold_fade"]))
+    case.stream(40)
+    case.write(COMMAND, command(OP_SEARCH, 0, 8))
+    case.reports_all(detect_command)
+    case.stream(detect_command)
+
+    case.write(CFG_DETECT, cfg_detect(1, 1, measure=True))
+    case.write(COMMAND, command(OP_DETECT, 0, 8))
+    last = window + WINDOW_SAMPLES + WINDOW_GAP
+    case.reports_all(last)
+    case.end()
+    return case, last
+
+
+def load_engine(folder):
+    """The engine module of the ncs_model package in another model folder."""
+    package = Path(folder).resolve() / "ncs_model"
+    spec = importlib.util.spec_from_file_location("other_model", package / "__init__.py",
+                                                  submodule_search_locations=[str(package)])
+    module = importlib.util.module_from_spec(spec)
+    sys.modules[spec.name] = module
+    spec.loader.exec_module(module)
+    return importlib.import_module(spec.name + ".engine")
+
+
+def fade_result(case, reports):
+    """Timing error of the faded cell's candidate, and its detection and measurement."""
+    cell = case.faded[0]
+    result = {"lag": None, "error": None, "metric": None, "rsrp": None}
+    base = None
+    for word in reports:
+        kind = word >> 60
+        if kind == 2:
+            base = (word >> 30) & 0xFFFFFF
+    for word in reports:
+        kind = word >> 60
+        if kind == 1 and ((word >> 49) & 0xF) >> 2 == cell.nid % 3:
+            expected = (reference_of(cell) - base) % HALF_FRAME
+            error = ((word >> 9) & 0x3FFF) - expected
+            result["lag"] = (word >> 23) & 0x3
+            result["error"] = (error + HALF_FRAME // 2) % HALF_FRAME - HALF_FRAME // 2
+        elif kind == 3 and (word >> 45) & 0x1FF == cell.nid:
+            result["metric"] = (word >> 7) & 0xFFFFFFFF
+        elif kind == 4 and (word >> 45) & 0x1FF == cell.nid:
+            result["rsrp"] = (word >> 16) & 0xFFFFFF
+    return result
+
+
+def print_fade_figures(engine, label):
+    results = {}
+    for fade in (True, False):
+        case, last = case_fade(SETTINGS, fade=fade)
+        results[fade] = fade_result(case, case.expect(last, engine=engine))
+    faded, steady = results[True], results[False]
+    if None in faded.values() or None in steady.values():
+        print(f"{label}: the faded cell was not found, detected and measured")
+        return False
+    rsrp_db = 10.0 * np.log10(faded["rsrp"] / steady["rsrp"])
+    metric_db = 10.0 * np.log10(faded["metric"] / steady["metric"])
+    print(f"{label}: cell {FADE_FADED} lag {faded['lag']}, timing error {faded['error']:+d} samples "
+          f"({steady['error']:+d} without the fade), RSRP {faded['rsrp']} against {steady['rsrp']} "
+          f"({rsrp_db:+.2f} dB), SSS metric {metric_db:+.2f} dB")
+    return True
+
+
 RUNS = {
     "search": case_search,
     "search16": case_search16,
@@ -716,16 +816,29 @@ RUNS = {
     "full_load": case_full_load,
     "measure_load": case_measure_load,
     "idle": case_idle,
+    "fade": case_fade,
 }
 
-SETTINGS = {"shift": 22, "threshold": 2500, "shift16": 26, "threshold16": 2000}
+SETTINGS = {"shift": 22, "threshold": 2500, "shift16": 26, "threshold16": 2000, "shift_fade": 22,
+            "threshold_fade": 1000}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases under tests/cases.")
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
     parser.add_argument("--inputs-only", action="store_true", help="skip the expected reports")
+    parser.add_argument("--fade-figures", action="store_true",
+                        help="print the timing error and RSRP of the faded cell of run fade, and write nothing")
+    parser.add_argument("--model", type=Path,
+                        help="folder of another ncs_model package for --fade-figures, such as model/ of an older checkout")
     arguments = parser.parse_args()
+
+    if arguments.fade_figures:
+        engine = load_engine(arguments.model) if arguments.model else None
+        label = str(arguments.model) if arguments.model else "model"
+        if not print_fade_figures(engine, label):
+            sys.exit(1)
+        return
 
     failed = []
     for name in arguments.runs:
