@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). The lanes then moved from two input buffers to one buffer and a register of first-level sums, and that change got a read of its own, which added two cases (R3-6 and R3-7). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
+The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). The lanes then moved from two input buffers to one buffer and a register of first-level sums, and that change got a read of its own, which added two cases (R3-6 and R3-7). The lag record of release 1.2 (R2-4) got a read with the requirements, the plan, the PSS section and the model, which added six cases (R4-1 to R4-6). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,8 @@ The plan was reviewed before any design work by three reads that had only the re
    * - R2-4
      - medium
      - The winning lag of a weak, fading cell is taken from the last half-frame alone and can be 6 samples off, which costs RSRP.
-     - None yet: the metric word has no room for the lag. Still open.
-     - Listed as a known weakness in the PSS section of the plan.
+     - Release 1.2: each position keeps a lag record in unused words of the PSS metric SRAM, the lag of the latest half-frame whose term reaches the mean of the earlier ones, and the peak finder takes it (plan, "Timing of a fading cell").
+     - PSS unit test ``fade``: the last half-frame's lag is 6 samples off, the recorded lag exact. Bench case ``fade``: fails on the RTL of release 1.1, passes on 1.2.
    * - R3-1
      - low
      - The FFT section's energy table did not match its own text: 218 complex products for 161 drained points and 62 last-stage points, and a sum stage of 200 bits a butterfly against 168 bits described.
@@ -127,3 +127,33 @@ The plan was reviewed before any design work by three reads that had only the re
      - The plan said that every register bit of a lane loads once a butterfly, but the sum stage's index loads with every input and its rotation sums with every odd input.
      - The sentence is limited to the buffer and the first-level register.
      - Text only.
+   * - R4-1
+     - high
+     - The lag record's first form added 27 flops (a 24-bit lag word and three control flops). The 15 core chains held 14,974 flops on r18 and may hold 14,985 at 999 a chain, so one chain would reach 1,001.
+     - The lag word is read, updated and written back at every position, and it passes through the sum registers while they are free. The change adds no flop (3,686 registers in the unit against 3,687 before).
+     - Synthesis of the unit before and after. Scan chains of the closing layout in the layout check and the scan shift check.
+   * - R4-2
+     - low
+     - The plan gave about 400 cells and compared only with the largest form of the fine-timing estimate, and said the change adds no power to the power workloads, which its cells' leakage does.
+     - The plan gives the synthesized count (375 cells, no flop), compares with both forms, and names the leakage.
+     - Text, with the synthesis of the unit.
+   * - R4-3
+     - low
+     - The plan counted 8 PSS transforms in the ``full_load`` window, which holds 11 (66 transforms: 11 PSS, 11 SSS, 44 CRS).
+     - Corrected to 11.
+     - Text.
+   * - R4-4
+     - low
+     - The plan rejected the fine-timing estimate for 60 to 240 added cycles against 1,290 cycles of three transforms, but a complex multiplier fed as the last stage writes H adds only a pipeline tail, and a job's own transforms take 908 cycles.
+     - The cycle row gives both forms and the case in which the serial form no longer fits. The choice rests on cells, flops and the changed detection results.
+     - Text.
+   * - R4-5
+     - low
+     - The PSS unit test accepted a recorded lag up to 2 samples off in ``fade``, while the plan claims exact timing there.
+     - ``fade`` fails unless the recorded t_c is exact.
+     - PSS unit test: passes, and fails with a model that keeps the last half-frame's lag.
+   * - R4-6
+     - low
+     - The plan's memory table described ``u_metric`` as sums only.
+     - It names the lag record in words 1,200 to 1,499.
+     - Text.

@@ -77,7 +77,7 @@ Memories
    * - ``u_pss.u_metric``
      - ``fakeram7_2048x39``
      - 20.33 x 166.6
-     - word p = {root 34, root 29, root 25}, 13 bits each
+     - word p = {root 34, root 29, root 25}, 13 bits each, and the lag record in words 1,200 to 1,499, four positions a word
    * - ``u_sss.g_metric[0..3].u_metric``
      - ``fakeram7_256x32``
      - 8.36 x 42.0
@@ -136,20 +136,23 @@ Release 1.1 took the winning lag of each PSS position from the last half-frame a
      - For every position and root, keep the lag of the latest half-frame whose term reaches the mean of the earlier terms. The peak finder takes that lag.
      - After each PSS transform, sum H(n+1) conj(H(n)) over the 60 neighbouring pairs of the 62 PSS subcarriers, turn its phase into a timing offset of -8 to +8 samples (128 / 2 pi samples a radian), and move the SSS and CRS windows of the cell and its stored reference by that offset.
    * - Storage
-     - 300 of the 848 unused words of ``u_metric`` (addresses 1,200 to 1,499), four positions a word, and one 24-bit register
+     - 300 of the 848 unused words of ``u_metric`` (addresses 1,200 to 1,499), four positions a word, and no register
      - two accumulators of about 40 bits, the offset in each context word
    * - Cells (estimate)
-     - about 400: a 24-bit lag-word register and three control flops, three 4 x 13-bit products with 17-bit comparators, the word address adder and wider address and data multiplexers
-     - about 2,000 with one complex multiplier, or about 700 with one real multiplier used 240 times a transform, plus the phase quantizer (16 comparisons against tangent constants) and the window adders of the scheduler
+     - 375 by synthesis of the unit alone: three 4 x 13-bit products with 13-bit comparators, the word address adder and wider address, data and read multiplexers. No flop, because the lag word passes through the sum registers while they are free.
+     - about 2,000 with one complex multiplier, or about 700 with one real multiplier used 240 times a transform, plus the phase quantizer (16 comparisons against tangent constants) and the window adders of the scheduler, with about 80 flops
+   * - Scan
+     - no flop added. The 15 core chains hold 14,974 flops on r18 against 14,985 at 999 a chain.
+     - about 80 flops, which the 15 core chains have no room for
    * - Cycles
-     - none added to a search: one read of ``u_metric`` per four positions from the second half-frame on and one write per four positions before the last half-frame, in the 320 cycles between positions
-     - 60 to 240 cycles added to every PSS transform. The three transforms of a job take up to 1,290 cycles today, in a sweep of 2,688 at 24 lanes, so it fits at 24 lanes but not at 48.
+     - none added to a search: up to two lag-word accesses per position, a read from the second half-frame on and a write before the last, in the 320 cycles between positions
+     - a pipeline tail of a few cycles on every PSS transform with a complex multiplier that takes each pair as the last stage writes H, or 240 cycles with one real multiplier. A job's PSS and SSS transforms take up to 908 cycles, 1,290 with a CRS transform between sweeps, in a sweep of 2,688 cycles at 24 lanes. At 48 lanes (1,344 cycles) the serial form no longer fits when a CRS symbol falls in every sweep.
    * - Power in ``measure``
-     - none: no search runs there, and the PSS unit is not clocked
+     - leakage of the new cells only: no search runs there, and the PSS unit is not clocked
      - none: a measurement runs CRS transforms only
    * - Power in ``full_load``
-     - none: no search runs there
-     - the slope sum on 8 PSS transforms of the 30.5 us window, a few tens of uW estimated
+     - leakage of the new cells only: no search runs there
+     - the slope sum on the 11 PSS transforms of the 30.5 us window, a few tens of uW estimated
    * - What it corrects
      - the lag of a cell that faded in the last half-frame of an N > 1 search, before the candidate is written
      - every detected cell's window to one sample, in every window, but not the search result itself, and not a cell whose PSS is faded in the detection window
@@ -157,7 +160,7 @@ Release 1.1 took the winning lag of each PSS position from the last half-frame a
      - ``peak_lag``, and so t_c, of positions whose last half-frame lost to an earlier one
      - the timing of every detected cell, so every detection and measurement result
 
-We chose the lag record. It costs about a fifth of the cells, adds no cycle to any job and no power to either power workload, and stays inside one unit and its existing memory. It mends the search result where the fault arises, so the candidate context, the capture window and every later FFT window are right from the start. The fine-timing estimate would also correct the 2-sample grid of the lags and slow drift, but it changes every detection result and adds work to the FFT's busiest path. A third way, per-lag sums kept only for the positions that the search keeps, does not work on a live stream: the kept positions are known only after the last half-frame, so the sums of the earlier ones would have to be kept for every position (4,800 words) or the search run twice.
+We chose the lag record. It costs 375 cells and no flop, against 700 to 2,000 cells and about 80 flops that the scan chains have no room for, adds no cycle to any job and only the leakage of its cells to either power workload, and stays inside one unit and its existing memory. It mends the search result where the fault arises, so the candidate context, the capture window and every later FFT window are right from the start. The fine-timing estimate would also correct the 2-sample grid of the lags and slow drift, but it changes every detection result and adds work to the FFT's busiest path. A third way, per-lag sums kept only for the positions that the search keeps, does not work on a live stream: the kept positions are known only after the last half-frame, so the sums of the earlier ones would have to be kept for every position (4,800 words) or the search run twice.
 
 The rule keeps the lag of a half-frame only when its term, times the number of earlier half-frames, is at least the stored sum. A cell that fades in the last half-frame keeps the lag of a strong one, and a steady cell follows its latest half-frame that is not below its mean. With N = 1 the result is exactly that of release 1.1. The arithmetic, the word layout and the schedule are in the PSS section.
 

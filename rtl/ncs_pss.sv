@@ -132,18 +132,15 @@ module ncs_pss (
   logic        last_group;
 
   // LAG RECORD
-  logic [23:0] lag_word;              // recorded lags of four positions, 6 bits each
-  logic [23:0] lag_previous;
   logic        lag_read_due;
   logic        lag_write_due;
-  logic        lag_read;
-  logic        lag_write;
-  logic        lag_read_done;
   logic [10:0] lag_address;
   logic [12:0] term [3];
-  logic [16:0] weighted_term [3];
+  logic [12:0] weighted_term [3];
   logic [2:0]  lag_taken;
+  logic [1:0]  previous_lag [3];
   logic [1:0]  recorded_lag [3];
+  logic [23:0] lag_update;            // recorded lags of four positions, 6 bits each
 
   // PEAKS
   logic        peak_insert;
@@ -526,10 +523,13 @@ module ncs_pss (
   end
 
   // METRIC MEMORY READ-MODIFY-WRITE
-  // The lag word of positions 4g to 4g + 3 is read at 4g and written back at
-  // 4g + 3. The last half-frame writes none, because no search reads it.
-  assign lag_read_due = update_step[0] & (metric_half != 5'd0) & (metric_position[1:0] == 2'd0);
-  assign lag_write_due = update_step[3] & (metric_half != last_half) & (metric_position[1:0] == 2'd3);
+  // Every position reads and writes back lag word 1,200 + (p >> 2) after its
+  // own word. Position 4g skips the read in half-frame 0, because the word
+  // still holds an earlier search there, and writes its own field with the
+  // others zero. The last half-frame writes no lag word, since no search
+  // reads it, and a search of one half-frame has no lag access at all.
+  assign lag_read_due = update_step[0] & (last_half != 5'd0) & ((metric_half != 5'd0) | (metric_position[1:0] != 2'd0));
+  assign lag_write_due = update_step[3] & (metric_half != last_half);
   assign lag_address = FIRST_LAG_WORD + 11'(metric_position[10:2]);
 
   // The read-modify-write uses the group maxima and metric tags without copies.
@@ -541,29 +541,28 @@ module ncs_pss (
       metric_read <= 1'b0;
       metric_write <= 1'b0;
       read_done <= 1'b0;
-      lag_read <= 1'b0;
-      lag_write <= 1'b0;
-      lag_read_done <= 1'b0;
     end else begin
       update_step <= {update_step[3:0], group_done};
-      metric_read <= group_done & (metric_half != 5'd0);
-      metric_write <= update_step[2];
+      metric_read <= (group_done & (metric_half != 5'd0)) | lag_read_due;
+      metric_write <= update_step[2] | lag_write_due;
       read_done <= metric_read;
-      lag_read <= lag_read_due;
-      lag_write <= lag_write_due;
-      lag_read_done <= lag_read;
     end
   end
 
-  // The address returns to word p after a lag read, for the metric write.
+  // The macro output is valid for one cycle only, so stored takes the old
+  // sums and then the lag word, each in the cycle after its read. Bits 38:24
+  // of a lag word are always zero, and stored keeps the lag tests in 26:24.
   always_ff @(posedge unit_clock) begin
-    if (group_done || lag_read) begin
+    if (group_done || update_step[1]) begin
       metric_address <= metric_position;
     end else if (lag_read_due || lag_write_due) begin
       metric_address <= lag_address;
     end
     if (update_step[1]) begin
       stored <= read_done ? metric_rdata : '0;
+    end
+    if (update_step[2]) begin
+      stored <= {12'd0, lag_taken, (read_done ? metric_rdata[23:0] : 24'd0)};
     end
     // Each half-frame adds at most 8191 / N, so the sum never passes 8191.
     if (update_step[2]) begin
@@ -572,53 +571,45 @@ module ncs_pss (
       end
     end
     if (lag_write_due) begin
-      metric_wdata <= {15'd0, lag_word};
+      metric_wdata <= {15'd0, lag_update};
     end
   end
 
   ncs_sram_2048x39 u_metric (
     .clk   (clk),
-    .read  (metric_read | lag_read),
-    .write (metric_write | lag_write),
+    .read  (metric_read),
+    .write (metric_write),
     .addr  (metric_address),
     .wdata (metric_wdata),
     .rdata (metric_rdata)
   );
 
   // LAG RECORD
-  // Half-frame h takes over the lag when h times its term reaches the sum of
-  // the earlier terms. Half-frame 0 always does, since its stored sum is zero.
+  // Half-frame h takes over the lag when h t_h >= S, which half-frame 0
+  // always does. Since h < N and t_h <= 8191 / N, the product fits 13 bits.
   always_comb begin
     for (int root = 0; root < 3; root++) begin
       term[root] = maxima[root] >> log2n;
-      weighted_term[root] = 17'(metric_half[3:0]) * 17'(term[root]);
-      lag_taken[root] = (weighted_term[root] >= 17'(stored[13*root +: 13]));
-    end
-  end
-
-  assign lag_previous = lag_read_done ? metric_rdata[23:0] : lag_word;
-
-  always_ff @(posedge unit_clock) begin
-    if (update_step[2]) begin
-      lag_word <= lag_previous;
-      for (int field = 0; field < 4; field++) begin
-        for (int root = 0; root < 3; root++) begin
-          if (metric_position[1:0] == 2'(field) && lag_taken[root]) begin
-            lag_word[6*field + 2*root +: 2] <= maxima_lag[root];
-          end
-        end
-      end
+      weighted_term[root] = 13'(metric_half) * term[root];
+      lag_taken[root] = (weighted_term[root] >= stored[13*root +: 13]);
+      case (metric_position[1:0])
+        2'd0: previous_lag[root] = stored[2*root +: 2];
+        2'd1: previous_lag[root] = stored[6 + 2*root +: 2];
+        2'd2: previous_lag[root] = stored[12 + 2*root +: 2];
+        default: previous_lag[root] = stored[18 + 2*root +: 2];
+      endcase
+      recorded_lag[root] = stored[24 + root] ? maxima_lag[root] : previous_lag[root];
     end
   end
 
   always_comb begin
-    for (int root = 0; root < 3; root++) begin
-      case (metric_position[1:0])
-        2'd0: recorded_lag[root] = lag_word[2*root +: 2];
-        2'd1: recorded_lag[root] = lag_word[6 + 2*root +: 2];
-        2'd2: recorded_lag[root] = lag_word[12 + 2*root +: 2];
-        default: recorded_lag[root] = lag_word[18 + 2*root +: 2];
-      endcase
+    lag_update = stored[23:0];
+    for (int field = 0; field < 4; field++) begin
+      if (metric_position[1:0] == 2'(field)) begin
+        for (int root = 0; root < 3; root++) begin
+          lag_update[6*field + 2*root +: 2] = recorded_lag[root];
+        end
+      end
     end
   end
 
@@ -693,8 +684,14 @@ module ncs_pss (
     if (!reset) begin
       assert (!(shift && evaluating))
         else $error("%m: delay line shifted while a lag was evaluated");
-      assert (!(metric_read && lag_read) && !(metric_write && lag_write))
-        else $error("%m: metric and lag word accessed in one cycle");
+      assert (!(metric_read || metric_write) || (metric_address == ((update_step[1] || update_step[4]) ? lag_address : metric_position)))
+        else $error("%m: metric memory access at word %0d out of its step", metric_address);
+      assert (!((update_step[1] && metric_read) || (update_step[4] && metric_write)) || (last_half != 5'd0))
+        else $error("%m: lag word accessed in a search of one half-frame");
+      for (int root = 0; root < 3; root++) begin
+        assert (!update_step[2] || (17'(metric_half) * 17'(term[root]) <= 17'(METRIC_MAX)))
+          else $error("%m: weighted term of root %0d passes 13 bits", root);
+      end
     end
   end
 

@@ -75,11 +75,11 @@ Arithmetic
 The model is ``pss.search`` in ``model/ncs_model/pss.py``, bit exact.
 
 - A pre-added sample is 17 bits and a product 25 bits. The two product terms of an accumulator step are added in their own pipeline stage.
-- The correlation sums are 29 bits signed. The largest |I| that any input can produce is 2.22 x 10^8 with these taps, below 2^28.
-- The lag metric is m = min(8191, (a^2 + b^2) >> (8 + shift mod 2)), where a = min(2048, |I| >> (2 + floor(shift / 2))) and b likewise for Q. This is about |C|^2 / 2^(12 + shift). The magnitudes keep four bits below the square root of the metric, and 2048 already saturates the metric, so two 12-bit squarers are enough.
-- At shift 0 the metric saturates at |C| of about 5,800, and at shift 31 at about 2.7 x 10^8, above the largest possible correlation. A cell at an rms amplitude of 2,000 peaks near 6,000 at shift 22.
+- The correlation sums are 29 bits signed. The largest \|I\| that any input can produce is 2.22 x 10^8 with these taps, below 2^28.
+- The lag metric is m = min(8191, (a^2 + b^2) >> (8 + shift mod 2)), where a = min(2048, \|I\| >> (2 + floor(shift / 2))) and b likewise for Q. This is about \|C\|^2 / 2^(12 + shift). The magnitudes keep four bits below the square root of the metric, and 2048 already saturates the metric, so two 12-bit squarers are enough.
+- At shift 0 the metric saturates at \|C\| of about 5,800, and at shift 31 at about 2.7 x 10^8, above the largest possible correlation. A cell at an rms amplitude of 2,000 peaks near 6,000 at shift 22.
 - Per root, the largest metric of the four lags of position p = k / 4 is kept, the first lag on a tie, together with its lag k mod 4.
-- Half-frame h (0 to N - 1) adds the term t_h = m >> log2n of this maximum to the sum S of the earlier terms. It also replaces the recorded lag with its own lag when h t_h >= S, which half-frame 0 always does. The recorded lag is therefore that of the latest half-frame whose term reaches the mean of the earlier terms. The product h t_h is at most 15 x 8,191, so 17 bits.
+- Half-frame h (0 to N - 1) adds the term t_h = m >> log2n of this maximum to the sum S of the earlier terms. It also replaces the recorded lag with its own lag when h t_h >= S, which half-frame 0 always does. The recorded lag is therefore that of the latest half-frame whose term reaches the mean of the earlier terms. Since h < N and t_h <= 8191 / N, the product h t_h stays below 8,191 and is formed in 13 bits.
 
 Outside the search base the delay line reads as zero. Lags k = 0 to 62 of the first half-frame therefore see only part of their window, which affects positions 0 to 15 of the first half-frame only.
 
@@ -108,17 +108,38 @@ A lag is evaluated in 74 cycles after its shift, and the next shift comes at lea
    * - 79
      - last maximum updated
    * - 81
-     - read of word p, from half-frame 1 on
+     - read of word p
    * - 82
-     - read of lag word 1,200 + (p >> 2), from half-frame 1 on and for p mod 4 = 0
+     - old sums into ``stored``, read of lag word 1,200 + (p >> 2)
    * - 83
-     - add, lag comparison, update of the lag field of p
+     - add, lag test h t_h >= S, lag word and test results into ``stored``
    * - 84
-     - write of word p, peak insertion in the last half-frame
+     - write of word p, field of p replaced in the lag word, peak insertion in the last half-frame
    * - 85
-     - write of the lag word, for p mod 4 = 3 and before the last half-frame
+     - write of the lag word
 
-Cycles 81 to 85 follow lag 3 of a position only. Each position costs one read and one write of ``u_metric`` per 8 input samples, and the first half-frame writes without reading. The lag word adds one read per four positions from half-frame 1 on and one write per four positions before the last half-frame, so a search with N = 1 makes no lag access. Every access has its own cycle, and no cycle both reads and writes. The metric pipeline and the memory access run while the next lag is evaluated. They read the group maxima and the position without copies, because these change only with the next group's first metric, at least 157 cycles after the shift of the group's last lag.
+Cycles 81 to 85 follow lag 3 of a position only, and each access in them is made only where the table below lists it. Every access has its own cycle, no cycle both reads and writes, and ``u_metric`` is enabled in no other cycle. The metric pipeline and the memory access run while the next lag is evaluated. They read the group maxima and the position without copies, because these change only with the next group's first metric, at least 157 cycles after the shift of the group's last lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half-frame
+     - Word p
+     - Lag word
+   * - 0, with N = 1
+     - write
+     - none
+   * - 0, with N > 1
+     - write
+     - read and write, write only for p mod 4 = 0
+   * - 1 to N - 2
+     - read and write
+     - read and write
+   * - N - 1, with N > 1
+     - read and write
+     - read
+
+A search therefore makes 1,200 (2N - 1) accesses to the words of the sums and, for N > 1, 2,400 N - 1,500 to the lag words. At N = 16 that is 37,200 and 36,900, at most four accesses in the 320 or more cycles of a position.
 
 Metric memory
 ~~~~~~~~~~~~~
@@ -141,7 +162,9 @@ Words 1,200 to 1,499 hold the lag record, four positions a word. Position p is i
    * - 38:24
      - written as zero
 
-The word is held in the 24-bit register ``lag_word`` while its four positions pass. Position 4g reads it from half-frame 1 on, each position updates its own field, and position 4g + 3 writes it back. In half-frame 0 nothing is read, and every field is replaced before the write. The last half-frame writes no lag word, since no search reads it. Words 1,500 to 2,047 are not used.
+No register holds a lag word. Every position reads the word after its own word p, replaces its own field and writes the word back. In half-frame 0, position 4g does not read the word, which may still hold an earlier search. It writes its own field with the other three zero, and positions 4g + 1 to 4g + 3 fill these in later in the same half-frame. The last half-frame reads the word for the peak finder and writes nothing back, since no search reads it. A search with N = 1 keeps the lag of its only half-frame and makes no lag access. Words 1,500 to 2,047 are not used.
+
+The macro's read data is valid only in the cycle after the read, so ``stored`` takes the old sums at cycle 82 and the lag word at cycle 83, each through one AND-OR stage. The lag test is made at cycle 83 on the old sums, before they are replaced. Its three results go into bits 26:24 of ``stored``, where the lag word always holds zero. At the end of cycle 84, in the edge at which word p takes the new sums, ``metric_wdata`` is loaded with the lag word from ``stored`` with the field of p replaced. The lag record therefore adds no register to the unit.
 
 Peak finder
 ~~~~~~~~~~~
@@ -161,7 +184,7 @@ Clocks
    * - ``u_unit_gate``
      - 1
      - ``search_start``, ``search_busy``, ``search_done``
-     - control, counters, metric memory access, lag record
+     - control, counters, metric memory access
    * - ``u_line_gate``
      - 2
      - a delay line shift
@@ -185,20 +208,22 @@ Special cases and limitations
 - A cell that fades in the last half-frame keeps the lag of its latest strong half-frame, because the faded term stays below the mean of the earlier ones. This also holds when it fades in other half-frames too, before or after its first strong one, as long as the strong terms dominate the earlier sum.
 - The rule takes the latest half-frame that reaches the mean, not the strongest one. A half-frame just above the mean whose best lag was chosen by noise therefore still replaces a good lag. For a cell that is near the noise in every half-frame the recorded lag is as random as each half-frame's best lag, and t_c can still be off by up to 6 samples.
 - With N = 1 the recorded lag is the lag of the only half-frame, as it was before the lag record.
-- A restart leaves stale lag words in the memory. They are never read, because half-frame 0 writes every word before half-frame 1 reads it.
+- A restart leaves stale lag words in the memory. They are never read, because in half-frame 0 position 4g writes its word without reading it, before positions 4g + 1 to 4g + 3 read it.
 - A cell whose PSS window starts less than 126 samples before the end of a half-frame (t_c of 9,474 or more) has its first occurrence partly before ``search_base``. With N = 1 it is found only with a reduced metric, and with N > 1 only its first half-frame's term is reduced.
 
 Assertions
 ~~~~~~~~~~
 
 - The delay line never shifts while a lag is evaluated, from the shift until its last root is issued (``fe_valid`` at most once in 40 cycles guarantees 80 cycles between shifts).
-- A metric word and a lag word are never read, or written, in the same cycle.
+- Each access of ``u_metric`` goes to word p at cycles 81 and 84 and to the lag word at cycles 82 and 85.
+- A search with N = 1 makes no lag access.
+- The product h t_h fits 13 bits, which the lag test relies on.
 - The SRAM wrapper checks that read and write are never both high and that no enable comes without an access.
 
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/pss/run.py`` renders LTE streams with ``model/ncs_model/scenario.py``, runs ``tb_pss.sv`` in Verilator at one sample in 40 cycles, and compares all 12 peak entries and ``search_base`` with ``pss.search``. It also checks that the model finds each cell within 2 samples of its timing (except in ``ties``, where the saturated sidelobes of the strong cell tie with its peak) and checks the busy and done handshake. For a faded cell it prints the timing error with the last half-frame's lag and with the recorded lag, and fails if the first is within 2 samples, since the case would then not test the record.
+``tests/unit/pss/run.py`` renders LTE streams with ``model/ncs_model/scenario.py``, runs ``tb_pss.sv`` in Verilator at one sample in 40 cycles, and compares all 12 peak entries and ``search_base`` with ``pss.search``. It also checks that the model finds each cell within 2 samples of its timing (except in ``ties``, where the saturated sidelobes of the strong cell tie with its peak) and checks the busy and done handshake. For a faded cell it prints the timing error with the last half-frame's lag and with the recorded lag. It fails if the first is within 2 samples, since the case would then not test the record, and it fails if the second is not 0. A faded cell is placed on the lag grid (an even window start), so its recorded lag must time it exactly.
 
 .. list-table::
    :header-rows: 1

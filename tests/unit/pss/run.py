@@ -154,7 +154,8 @@ def full_scale_case(log2n):
 
 def fade_case():
     # Cell 40 fades in the last of four half-frames, where its best lag is one
-    # of the noise. Cell 60 of another root stays steady.
+    # of the noise. Its window start is even, on the lag grid of position 766
+    # and lag 0. Cell 60 of another root stays steady.
     steady = [cell_at(60, 7555, 2000.0, 10)]
     faded = [cell_at(40, 6002, 2000.0, 9)]
     return Case("fade", 2, 22, steady, 500.0, faded=faded)
@@ -213,14 +214,20 @@ def main():
         if missed:
             print(f"model missed cells {missed}")
 
-        # The last half-frame's lag alone must miss a faded cell, or the case tests nothing
+        # The last half-frame's lag alone must miss a faded cell, or the case
+        # tests nothing. Faded cells sit on the lag grid, so the recorded lag
+        # must time them exactly.
         unfaded = False
+        mistimed = False
         for nid, last_half, recorded in case.fade_errors():
             print(f"cell {nid}: t_c off by {last_half} samples with the last half-frame's lag, {recorded} with the recorded lag")
             unfaded |= last_half <= TIMING_TOLERANCE
+            mistimed |= recorded != 0
         if unfaded:
             print("a faded cell is still timed by its last half-frame")
-        if run.returncode != 0 or "BENCH PASS" not in output or "%Error" in output or missed or unfaded:
+        if mistimed:
+            print("a faded cell is not timed exactly by its recorded lag")
+        if run.returncode != 0 or "BENCH PASS" not in output or "%Error" in output or missed or unfaded or mistimed:
             failed.append(name)
     if failed:
         print(f"FAILED: {' '.join(failed)}")
