@@ -237,6 +237,84 @@ Routing
 
 Signals are routed on M1 to M7, with the block's pins on M4 (186) and M5 (33). The abstract blocks M1 to M7 over the whole die, so the chip routes no signal across the block. M8 and M9 hold only the block's supply straps.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a fix found after the base layers are made can be done in metal alone. ``flow/spares.tcl`` adds them after global placement and scan stitching, ahead of repair. We divide the core into 8 by 12 tiles of 20.7 x 20.7 um, and each tile takes one group at the free place nearest its centre. A group is two rows of cells, 2.4 um wide, so that it also fits the narrow strips beside the SRAMs. Groups stay out of the macro halos and out of the soft blockages in front of the SRAM pins, so the 39 tiles that these cover whole have none. The 57 groups hold 798 cells in 71 um2 (0.17% of the core). The 627 logic cells among them are 1.1% of the synthesized netlist. The figures in this section come from the first routed layout with spares, whose synthesized netlist had 58,829 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each group
+     - In all
+     - Instances in group ``spare_C_R``
+     - Largest distance from a cell (um)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 114
+     - ``_nand2_0``, ``_nand2_1``
+     - 20.7
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 114
+     - ``_nor2_0``, ``_nor2_1``
+     - 20.8
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 114
+     - ``_inv_0``, ``_inv_1``
+     - 20.8
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 57
+     - ``_buf``
+     - 21.0
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 57
+     - ``_ao21``
+     - 21.5
+   * - ``OA21x2_ASAP7_75t_R``
+     - 1
+     - 57
+     - ``_oa21``
+     - 21.0
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 57
+     - ``_mux``
+     - 21.3
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - 57
+     - ``_flop``
+     - 21.4
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 3
+     - 171
+     - ``_tie``, ``_tie_d``, ``_tie_clk``
+     -
+
+C and R are the tile's column and row, counted from the south-west corner. The library has no 2:1 multiplexer, so ``AO22x1`` with one of the group's inverters on the select serves as one. All spares are RVT.
+
+Every input is tied low and every output is open:
+
+- The gates' inputs share the group's tie cell ``_tie`` on net ``spare_C_R_low``. The gates, that tie cell and its net are dont_touch, so that repair leaves them alone.
+- The flop's D and CLK have a tie cell each (nets ``spare_C_R_flop_d`` and ``spare_C_R_flop_clk``). Repair would otherwise give each pin one of its own. The flop and these tie cells carry no dont_touch, because the clock tree builder stops on a dont_touch flop. With its clock pin held low the flop is never clocked and is no sink of the tree.
+
+An ECO takes the spares it needs by name, moves their pins from the tie net to its own nets and leaves the rest tied.
+
+The largest distance is the Manhattan distance on the routed layout from any cell outside the SRAM pin channels to the nearest spare of that kind. The 1,685 cells in the channels, where no group is placed, lie up to 72.7 um from a spare. ``scripts/check_layout.py`` prints these figures.
+
+The project's own checks count the spares as follows:
+
+- Scan. The spare flop is a plain ``DFFHQN`` made after the chains are stitched, so no chain holds one and the chain lengths are those of the stitch. ``scripts/check_layout.py`` leaves ``spare_*`` flops out of its check for flops without a scan twin. Its spares check counts the groups and cells and fails on a spare input that is not on a spare tie net or a spare output that drives a net. ``scripts/scan_chains.py`` lists scan flops only.
+- Gated flops. No clock reaches a spare flop. ``scripts/gated_flops.py`` counts the flops whose clock pin is tied as ungated and prints their number (57), which takes the share from 99.9% to 99.5%.
+- SLVT share. The spares count as RVT cells. The final netlist has 3,187 SLVT cells of 70,619 (4.5%).
+- Utilization. ``scripts/check_layout.py`` counts the spares with the other standard cells, 55.7% of the core after placement and 57.4% after routing.
+- Equivalence. The paired proof of the placed netlist against the synthesized one lists the 57 spare flops as unpaired registers of the placed netlist with nothing to compare, and passes.
+
 Estimates
 ---------
 

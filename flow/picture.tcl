@@ -23,6 +23,27 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+
+# SPARE CELLS
+# The picture session has no highlighting, so each spare group is drawn as an
+# obstruction on M8, which no signal uses and whose straps are gone by now.
+set block [ord::get_db_block]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group [$inst getBBox]
+  }
+}
+set margin [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer M8]
+dict for {group boxes} $groups {
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  odb::dbObstruction_create $block $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
 # Microns per pixel. Routed layouts are drawn coarser to keep the file small.
 set resolution 0.25
 if {[info exists ::env(NCS_RESOLUTION)]} {

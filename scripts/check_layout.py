@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 # FLOORPLAN TARGETS
@@ -35,6 +37,10 @@ CORE_CHAINS = 15
 APB_CHAINS = 1
 LONGEST_CHAIN = 999
 FIRST_STAGE = re.compile(r"\.stage1\$")
+
+# SPARE CELLS
+SPARE = re.compile(r"spare_")
+SPARE_KINDS = ("NAND2", "NOR2", "INV", "BUF", "AO21", "OA21", "AO22", "DFFHQN")
 
 # ROUTING TARGETS
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -65,7 +71,8 @@ class Design:
                 for index, word in enumerate(statement):
                     if word in ("ROUTED", "NEW", "FIXED", "SHIELD") and index + 1 < len(statement):
                         self.special_layers[name].add(statement[index + 1])
-        self.blockages = re.findall(r"- PLACEMENT \+ SOFT RECT", self._section(text, "BLOCKAGES"))
+        self.blockages = [tuple(int(value) / self.units for value in rect) for rect in re.findall(
+            r"- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self._section(text, "BLOCKAGES"))]
         self.routed_layers = set()
         for statement in read_statements(self._section(text, "NETS")):
             for index, word in enumerate(statement):
@@ -119,15 +126,20 @@ class Design:
 
 def read_sizes():
     sizes = {}
+    inputs = defaultdict(set)
     for path in glob.glob(os.path.join(PLATFORM, "lef", "*.lef")):
-        macro = None
+        macro = pin = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                inputs[macro].add(pin)
+    return sizes, inputs
 
 
 def read_synthesized_area(path, sizes):
@@ -299,9 +311,10 @@ def check_chains(design, report):
             elif pin == "Y" and re.match(r"(BUF|INV|CKINV)", master):
                 drivers[net] = (inst, "A")
     flops = sorted(name for name, (master, _) in design.components.items() if master.startswith("SDFH"))
-    plain = sorted(name for name, (master, _) in design.components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", master))
+    plain = sorted(name for name, (master, _) in design.components.items()
+                   if re.match(r"(DFF|DHL|DLL|ASYNC)", master) and not SPARE.match(name))
     report.check("scan flops", not plain and flops,
-                 "%d scan flops, %d flops without a scan twin" % (len(flops), len(plain)))
+                 "%d scan flops, %d flops without a scan twin (spare flops aside)" % (len(flops), len(plain)))
     unstitched = [flop for flop in flops if (flop, "SI") not in design.pin_net]
     if len(unstitched) == len(flops):
         report.check("chains", True, "not stitched yet (floorplan)")
@@ -373,6 +386,72 @@ def check_chains(design, report):
                      (": " + problems[0]) if problems else ""))
 
 
+def nearest(cells, points):
+    """Manhattan distance from each cell to the nearest of the points."""
+    distances = numpy.full(len(cells), numpy.inf)
+    for x, y in points:
+        numpy.minimum(distances, numpy.abs(cells[:, 0] - x) + numpy.abs(cells[:, 1] - y), out=distances)
+    return distances
+
+
+def check_spares(design, sizes, inputs, report):
+    # Spares are made right after the chains are stitched.
+    spares = {name: master for name, (master, place) in design.components.items() if SPARE.match(name)}
+    stitched = any(pin == "SI" for members in design.nets.values() for _, pin in members)
+    if not spares and not stitched:
+        report.check("spares", True, "none before placement")
+        return
+    pin_net = {}
+    for net, members in design.nets.items():
+        for inst, pin in members:
+            pin_net[(inst, pin)] = net
+    tie_nets = {net for net, members in design.nets.items()
+                if any(inst in spares and spares[inst].startswith("TIE") for inst, _ in members)}
+    problems = []
+    counts = defaultdict(int)
+    for name, master in sorted(spares.items()):
+        counts[master] += 1
+        if master.startswith("TIE"):
+            continue
+        for pin in sorted(inputs[master]):
+            if pin_net.get((name, pin)) not in tie_nets:
+                problems.append("%s/%s is not tied" % (name, pin))
+        for pin in ("Y", "QN"):
+            net = pin_net.get((name, pin))
+            if net is not None and len(design.nets[net]) > 1:
+                problems.append("%s/%s drives %s" % (name, pin, net))
+    groups = len({name.rsplit("_", 1)[0] for name in spares if name.endswith("_nand2_0")})
+    report.check("spares", bool(spares) and not problems,
+                 "%d groups, %d cells (%s)%s" % (
+                     groups, len(spares), ", ".join("%d %s" % (count, master) for master, count in sorted(counts.items())),
+                     (": " + problems[0]) if problems else ""))
+    if not spares:
+        return
+
+    def center(name):
+        master, (x, y, _) = design.components[name]
+        width, height = sizes.get(master, (0.0, 0.0))
+        return x + width / 2, y + height / 2
+
+    # Cells in the SRAM pin channels are reported apart, since the soft
+    # blockages keep spares out of the channels.
+    names = [name for name, (master, place) in design.components.items() if place is not None and name not in spares
+             and not master.startswith(("fakeram", "TAPCELL", "FILLER", "DECAP"))]
+    cells = numpy.array([center(name) for name in names])
+    channel = numpy.zeros(len(names), dtype=bool)
+    for x0, y0, x1, y1 in design.blockages:
+        channel |= (cells[:, 0] > x0) & (cells[:, 0] < x1) & (cells[:, 1] > y0) & (cells[:, 1] < y1)
+    outside, inside = [], 0.0
+    for kind in SPARE_KINDS:
+        points = [center(name) for name, master in spares.items() if re.match(kind + "x", master)]
+        if points:
+            distances = nearest(cells, points)
+            outside.append("%s %.1f" % (kind, distances[~channel].max()))
+            inside = max(inside, distances[channel].max(initial=0.0))
+    report.note("spares", "largest distance from a cell to a spare, Manhattan: %s um; %.1f um from the %d cells in SRAM pin channels" % (
+        ", ".join(outside), inside, channel.sum()))
+
+
 def read_settings(config):
     settings = {}
     for line in open(config):
@@ -397,11 +476,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--synth", help="synthesized netlist, for the utilization of the outline")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
-    parser.add_argument("--only", nargs="*", help="outline macros keep-out pins chains layers")
+    parser.add_argument("--only", nargs="*", help="outline macros keep-out pins chains spares layers")
     arguments = parser.parse_args()
-    wanted = set(arguments.only or ["outline", "macros", "keep-out", "pins", "chains", "layers"])
+    wanted = set(arguments.only or ["outline", "macros", "keep-out", "pins", "chains", "spares", "layers"])
 
-    sizes = read_sizes()
+    sizes, inputs = read_sizes()
     design = Design(arguments.def_file)
     report = Report()
     synthesized = read_synthesized_area(arguments.synth, sizes) if arguments.synth else None
@@ -421,6 +500,8 @@ def main():
         check_pins(design, boxes, report)
     if "chains" in wanted:
         check_chains(design, report)
+    if "spares" in wanted:
+        check_spares(design, sizes, inputs, report)
     if "layers" in wanted:
         check_layers(design, arguments.config, report)
     print("%d failed" % report.failures if report.failures else "layout checks passed")

@@ -12,6 +12,7 @@ TOKEN = re.compile(r"""
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
 PASS = re.compile(r"^(BUF|CKINVDC|HB\d|INV)")
+TIE = re.compile(r"^TIE(LO|HI)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 CLOCK_PORTS = ("clk", "pclk")
@@ -175,7 +176,8 @@ class Netlist:
 
 
 def clock_path(netlist, driver, instance):
-    # Clock port that feeds a flop, and the clock gates on the way
+    # Clock port that feeds a flop, and the clock gates on the way. A clock
+    # pin held by a tie cell (a spare flop) has no port.
     gates = []
     source = instance
     pin = "CLK"
@@ -190,6 +192,8 @@ def clock_path(netlist, driver, instance):
         if source is None:
             raise NetlistError(f"{instance}: clock net {net} has no driver")
         cell = netlist.instances[source][0]
+        if TIE.match(cell):
+            return None, gates
         if GATE.match(cell):
             gates.append(source)
             pin = "CLK"
@@ -214,10 +218,14 @@ def main():
         if not flops:
             raise NetlistError("no flip-flops found")
         gated = 0
+        held = 0
         roots = {}
         lane_levels = {}
         for flop in flops:
             root, gates = clock_path(netlist, driver, flop)
+            if root is None:
+                held += 1
+                continue
             if root not in CLOCK_PORTS:
                 raise NetlistError(f"{flop}: clock comes from port {root}")
             roots[root] = roots.get(root, 0) + 1
@@ -228,8 +236,10 @@ def main():
         print(f"gated_flops: {args.netlist}: {error}")
         return 2
 
+    # Flops with a tied clock pin (spares) count as ungated
     share = 100.0 * gated / len(flops)
-    print(f"flops {len(flops)}, gated {gated}, by clock " + ", ".join(f"{root} {count}" for root, count in sorted(roots.items())))
+    print(f"flops {len(flops)}, gated {gated}, by clock " + ", ".join(f"{root} {count}" for root, count in sorted(roots.items()))
+          + f", clock pin tied {held}")
     if lane_levels:
         lane_flops = sum(lane_levels.values())
         two_levels = sum(count for levels, count in lane_levels.items() if levels >= 2)
