@@ -43,7 +43,7 @@ The make targets come from ``scripts/checks.mk``. Their inputs default to files 
 Clock gating and SLVT share
 ---------------------------
 
-``gated_flops.py`` reads the flat netlist and follows the clock pin of every flop back to a clock port. The trace passes through buffers, inverters and clock gates and counts the gates on the way. A flop is gated when at least one gate lies between it and ``clk`` or ``pclk``. Any other cell on a clock path, an undriven clock net or a clock from another port stops the check, since the share would then be a guess. For information it also lists the flops under ``u_sss`` by the number of gate levels above them, because the lane flops may sit behind two or three gate levels under the insertion limit.
+``gated_flops.py`` reads the flat netlist and follows the clock pin of every flop back to a clock port. The trace passes through buffers, inverters and clock gates and counts the gates on the way. A flop is gated when at least one gate lies between it and ``clk`` or ``pclk``. A flop whose clock pin is held by a tie cell (a spare flop) counts as ungated. Any other cell on a clock path, an undriven clock net or a clock from another port stops the check, since the share would then be a guess. For information it also lists the flops under ``u_sss`` by the number of gate levels above them, because the lane flops may sit behind two or three gate levels under the insertion limit.
 
 ``vt_share.py`` counts the standard cells of the same netlist by flavor. Tap, fill and decap cells carry no logic and are left out, and so are the SRAM macros.
 
@@ -114,27 +114,149 @@ Tests of the checks
 
 The gated example is a netlist of four banks of 16-flop Johnson counters, each behind its own clock gate, with a short SPEF for its clock nets. The runner writes both into ``build/checks/tests/example`` and simulates it with ``tb_power_example.sv``. On ``gcd``, which has no clock gates, the idle workload of ``tb_gcd_power.sv`` draws more than half of the full-load power, so the power check must fail there too.
 
+Top-level bench
+---------------
+
+``tb/ncs_tb.sv`` runs one case of ``tests/cases`` per run (``+test=NAME``). A case is a register program, the front-end samples and the expected report words, all written by ``model/gen_cases.py`` from the reference model, and the bench compares every report word in order. The sign-off runs all twelve cases on the RTL, on both netlists and under every mutant.
+
+Release 1.2 adds ``fade`` for the lag record of the PSS correlator. Cell 217 is 25 dB down in the last of four searched half-frames, where noise and a steady cell of another root make its best lag 3 in place of 0. On the RTL of release 1.1 (``d833f9b``) with this bench the run fails on three of its seven reports, the candidate, the SSS result and the measurement of cell 217:
+
+.. code-block:: text
+
+   ERROR at 1446514.8 ns: report 1 is 1068b9938d9b7000, expected 1068b9938c1b6400
+   ERROR at 1680625.5 ns: report 5 is 305b208039dc1080, expected 305b208052ad1e80
+   ERROR at 1680635.9 ns: report 6 is 405b3000006a1c6d, expected 405b300000751ed8
+   run fade: 7 reports, 44687 samples, 1789911 cycles
+   BENCH FAIL
+
+By the model (``python3 model/gen_cases.py --fade-figures``, with ``--model`` pointing at the model of ``d833f9b`` for release 1.1), the faded cell is timed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Recorded lag
+     - Timing error
+     - RSRP against the same cell without the fade
+     - SSS metric against no fade
+   * - 1.1, last half-frame's lag
+     - 3
+     - +6 samples
+     - 106 against 117, -0.43 dB
+     - -1.55 dB
+   * - 1.2, lag record
+     - 0
+     - 0
+     - 117 against 117, 0.00 dB
+     - 0.00 dB
+
+With the lag record in the model every earlier case regenerates byte for byte, since none of them has a position whose last half-frame loses to an earlier one. Two cases changed for the surviving mutants (see below), and each keeps what it checked:
+
+- ``search`` takes its subframe mark at sample 100 in place of 120 and raises the search command by a transfer of its own, timed so that the command reaches the scheduler 5 cycles after the mark is taken. The search must then begin with the next mark, 1,920 samples later. The run grows from 391,000 to 467,808 cycles. Its nine reports against a FIFO of eight are kept.
+- ``core_reset`` ends with a context write raised while the scheduler clears the contexts after a core reset, cut by a one-cycle APB reset, and a read of another word of that context, which must return 0 and not the stale data of the read before.
+
+The runs are long because each one streams its samples at the 40-cycle minimum spacing of the front end (review case DR-02), except ``idle``, which takes 32 samples at the real rate. We looked for time to cut and found none that keeps what a case checks. Lead-in stretches are under 1% of a run, and an instruction count of ``measure`` put the bench's own code at a few percent of the simulation, with the design's gated clocks taking most of it. Two rewrites of the report wait loop cost 0.9% and 7.3% more instructions, so the bench stayed as it was. The times below are the simulator's wall times in the sign-off's bench check (``signoff run --only bench``, four runs side by side), for release 1.1 from a run on its cases and for release 1.2 on the cases of this release. Identical runs varied by about 25%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 1.1 (s)
+     - 1.2 (s)
+     - What sets it
+   * - ``registers``
+     - 0.18
+     - 0.18
+     - APB transfers, 15,180 cycles
+   * - ``backpressure``
+     - 0.06
+     - 0.07
+     - nine job errors and the drain, 4,584 cycles
+   * - ``apb_reset``
+     - 0.30
+     - 0.23
+     - 600 samples and the transfers around the reset
+   * - ``core_reset``
+     - 0.30
+     - 0.21
+     - three core resets, an APB reset and quiet checks, 450 samples, 23,393 cycles
+   * - ``idle``
+     - 0.29
+     - 0.16
+     - 32 samples at the real rate, 20,106 cycles
+   * - ``measure_load``
+     - 1.76
+     - 2.24
+     - one capture window, 4,091 samples
+   * - ``measure``
+     - 1.82
+     - 1.28
+     - one capture window, 4,091 samples
+   * - ``full_load``
+     - 4.97
+     - 4.61
+     - two capture windows, 10,766 samples
+   * - ``search``
+     - 5.36
+     - 5.39
+     - a search of one half-frame that waits for the second mark, 11,628 samples (9,728 in 1.1)
+   * - ``detect``
+     - 26.4
+     - 20.0
+     - six windows on the half-frame grid, 58,147 samples
+   * - ``fade``
+     - (new)
+     - 16.2
+     - a search of four half-frames and one window, 44,687 samples
+   * - ``search16``
+     - 68.3
+     - 68.1
+     - a search of sixteen half-frames, 153,665 samples
+
+The runs take about 119 s together against the sign-off's aim of 40 s, so the aim is not met, and the sign-off notes it. ``search16`` alone needs 6.15 million cycles at the minimum spacing (50.7 s when run alone), and ``detect`` and ``fade`` follow from the half-frame grid of their windows and searches. The three power windows (``full_load`` 30,464 ns with 66 transforms, ``measure`` 3,287 ns with eight CRS transforms, ``idle`` 10,419 ns) are exactly those of release 1.1.
+
 Surviving mutants
 -----------------
 
-The sign-off's mutant check passes on the RTL of release 1.1 at its bars (26 of 30 drawn over all modules caught, 17 of 20 in control logic, in a CI dry run of ``9fad108``), with seven survivors. On release 1.0 (r13) six survived, 26 of 30 and 18 of 20 caught. They are weaknesses of the bench, listed here until a test catches each. The top-level bench is held fixed for the power work of 1.1, so none got a new test there.
+The sign-off's mutant check passes on the RTL of release 1.1 at its bars (26 of 30 drawn over all modules caught, 17 of 20 in control logic, in a CI dry run of ``9fad108``), with seven survivors. On release 1.0 (r13) six survived, 26 of 30 and 18 of 20 caught. Two of the seven are now caught by added stimulus in existing runs, and each has a sign-off fault that plants it, so that a change to the bench that loses the test fails the fault check. The other five change nothing at the ports of ``ncs_top``, as argued below, and stay listed. Two of them show in power only.
+
+With the two tests the check catches 28 of 30 over all modules and 18 of 20 in control logic, on the RTL of ``cc259f5`` with the ``search`` and ``core_reset`` cases regenerated. In that run the SRAM enable mutant was set aside by the sign-off's rule for a RAM's idle pins, and the other four below survived.
+
+Mutant runs are simulated without assertions, and the bench sees the block only at its ports, as the sign-off requires of a bench. A mutant that only power can show is therefore out of reach of any run.
+
+Caught by added tests
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Probable reason, from reading the RTL only
+     - Test
+     - Fault
    * - ``ncs_top.sv``: ``search_start`` stuck at 1 in the capture unit's ``rot_request``
-     - The derotation then runs for every sample, as in 1.0. The PSS correlator takes derotated samples only while a search waits or runs, so only power shows it. The scheduler's gate enable stuck at 1, a survivor of 1.0, is no longer drawn since its expression changed.
-   * - ``ncs_fft.sv``: ``stage == STAGE_LAST`` stuck at 1 in the last-stage gate's enable
-     - The last-stage gate then opens in every busy cycle, and its registers still load behind their own valid flags, so only power shows it.
-   * - ``ncs_pss.sv``: bit 0 of ``LAST_READ`` inverted in the last-stage compare
-     - The stage then ends one read early or late, which no bench case turns into a wrong metric.
-   * - ``ncs_sram_256x128.sv``: a capture SRAM's enable stuck at 1
-     - An enabled SRAM that is neither read nor written changes no output. The wrapper's check ``enable without an access`` would report it, but mutant runs are simulated without assertions. The sign-off fault ``sram_enable_idle`` ties the same enable high and shows that the check is live in the sign-off's bench runs.
-   * - ``ncs_sync.sv``: a synchronizer's reset stuck at 0
-     - The synchronizer flushes its stages within two cycles after reset, before any output is judged.
-   * - ``ncs_sss_lane.sv``: ``seq_run && seq_odd`` inverted
-     - The lane's even/odd sequence state is rebuilt at the next pass, so the cases give the same best hypothesis.
+     - Run ``search``. The search command reaches the scheduler 5 cycles after the subframe sample 100 was taken. The sample time T of the command is then 101, so the search must begin with the next marked sample (2,020), because a search begins with a sample accepted in or after its ``search_start`` cycle. With the mutant every sample is derotated, sample 100 reaches the PSS correlator after ``search_start``, and the search base and every report of the search differ.
+     - ``derotation_always_on``
    * - ``ncs_sched_context.sv``: ``!ctx_ack`` stuck at 1 in the APB pending flag
-     - A context access over APB is then served one arbitration later, which no run times.
+     - Run ``core_reset``, at its end. After a core reset a context write is raised while the scheduler still clears the contexts, and an APB reset cuts it. The read of another word of that context that follows must return 0, since a request raised after an APB reset is served on its own and never receives the old answer. With the mutant the context port takes the write a second time in the cycle of its acknowledge, and the second acknowledge reaches the register file while it waits for the read, which then returns the previous read's data. Without such timing the repeated access is invisible: a repeated read changes nothing, and a repeated write rewrites the same word, which matters only when a job's update of that word falls between the two, and the interface leaves the order of an APB write and a running job free.
+     - ``context_request_twice``
+
+Both tests depend on cycle timing. The marked sample is sent a fixed number of ``clk`` cycles after the ``pclk`` edge that starts the command's transfer, and the core reset is released a fixed number of cycles after a ``pclk`` edge. The search test catches its mutant when the sample is taken 1 to 9 cycles before the command reaches the scheduler, and the reset test when the release falls in a window of 7 cycles. Both cases sit in the middle of their windows. A change of the bench's APB timing or of the handshake latency can move a window away, which the two faults then report.
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``ncs_fft.sv``: ``stage == STAGE_LAST`` stuck at 1 in the last-stage gate's enable
+     - The last-stage gate then opens in every busy cycle of a transform instead of in the last stage only. Every register behind it loads only behind a flag that a last-stage point sets: the header word on a header read in the last stage, the result registers on a multiplied point of the last stage, the packed points on a result and the CRS outputs on a last-stage CRS point. In the load and middle stages none of these flags is set, and a reset already opens the gate, so the extra edges load nothing. H, X, the CRS subcarriers and ``fft_done`` are the same in every run with transforms (``detect``, ``measure``, ``measure_load``, ``full_load``). Only the clock power of the gate's fan-out differs.
+   * - ``ncs_sram_256x128.sv``: a capture SRAM's enable stuck at 1
+     - The macro of ring bank 0 is then enabled in every cycle. Without a write strobe it only reads the word at its address register, and the capture unit registers a bank's read data only in the third cycle after a ``ring_rd`` to that bank. No sample, ring word or report changes in any run. Only power differs, in every cycle. The wrapper's assertion ``enable without an access`` reports it in every bench run, and the sign-off fault ``sram_enable_idle`` ties the same enable high to show that check live. The sign-off sets such a mutant aside as a change of a RAM's pins while idle when its analysis finishes, which it did not in the release run.
+   * - ``ncs_sync.sv``: the reset of the request synchronizer's second stage in ``ncs_regs`` stuck at 0
+     - Only the second stage loses its reset. The first stage still resets to 1, so from the second edge after the reset rises on, whether the reset still holds there or not, the second stage is 1 as before. In the cycle after the first reset edge it holds the first stage's old value instead. On that same edge the reset has put the responder into ``WAIT_LOW`` and set ``core_reset_flag``, and ``WAIT_LOW`` moves on only with the flag low. The only other reader, ``dropped``, may be set in that cycle, but it is cleared in ``IDLE`` before any context access uses it. Every run starts with a reset and ``core_reset`` and ``apb_reset`` add more, and no output differs in any of them. Power differs by at most two toggles of that flop a reset.
+   * - ``ncs_sss_lane.sv``: ``seq_run && seq_odd`` inverted for ``even_state`` of one lane
+     - The even-subcarrier generator then steps after every even subcarrier, and in clocked cycles outside the sequence timeline, instead of after every odd subcarrier. The odd generator and z keep their steps. A pass reads its 16 words in consecutive lane slots, so its sequence timeline runs without a gap from the cycle after ``seq_load`` to subcarrier 63, and before subcarrier 2i the generator has stepped i times in both cases. The steps that differ fall after the pass's last subcarrier, in idle clocked cycles or in reset, and the next ``seq_load`` replaces the state before it is used again. No input of ``ncs_top`` can put a gap into a pass, since ``lane_slot`` comes from the FFT's slot counter, which runs while ``sss_busy`` is high, through every read of a sweep. Every metric and result is the same in ``detect`` and ``full_load``. The SSS unit bench with this change in every lane passes at 24, 32, 40 and 48 lanes, including the reset in mid-sweep.
+   * - ``ncs_pss.sv``: bit 0 of ``LAST_READ`` inverted in the last-stage compare
+     - The compare then marks read 64 (tap 32 of root 25) as the last instead of read 65 (tap 32 of roots 29 and 34). The reads themselves use a compare of their own and are unchanged, so every correlation still sums all 66 products. The metric issue starts one cycle earlier. Root 25's sums are complete then, and the sums of roots 29 and 34 complete in the cycle in which root 25 is issued, one cycle before their own issue. Every metric, peak and stored lag is the same, and ``search_done`` and all that follows it come one cycle early. In ``search`` and ``search16`` the reports are equal, and in ``search`` they even leave in the same cycles because they wait for ``rpt_ready``. The interface fixes no latency from the last searched sample to the reports, and the engine model leaves a command at the end of a search undetermined, so a one-cycle shift cannot be told from a correct design. The PSS unit bench passes with this change.

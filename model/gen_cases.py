@@ -300,14 +300,27 @@ def frame_start(window, subframe=0):
 
 # RUNS
 def case_search(settings):
-    scene = Scenario(samples=LOOP, cells=search_cells(), noise=300, subframe_phase=120, seed=11)
+    scene = Scenario(samples=LOOP, cells=search_cells(), noise=300, subframe_phase=100, seed=11)
     case = Case("search", scene, watchdog_us=1500)
     prologue(case)
     case.op(OP_READY, READY_LOW)
     case.write(CFG_SEARCH, cfg_search(0, settings["shift"], settings["threshold"]))
+
+    # The command reaches the scheduler 5 cycles (1 to 9 would do) after the
+    # subframe mark of sample 100 is taken, so the search must wait for the
+    # next mark. The first 40 cycles let the sample spacing run out, so that
+    # the mark follows the APB transfer by a fixed number of cycles.
     case.stream(100)
-    case.write(COMMAND, command(OP_SEARCH, 0, 64))
-    end = 120 + HALF_FRAME
+    case.op(OP_CYCLES, 40)
+    case.op(OP_PCLK_CYCLES, 1)
+    search = command(OP_SEARCH, 0, 64)
+    case.op(OP_START, COMMAND | (1 << 12), search, OUTCOME_OKAY)
+    case.op(OP_CYCLES, 21)
+    case.run(101)
+    case.sample = 101
+    case.entry(COMMAND, search)
+    case.op(OP_JOIN)
+    end = 100 + 1920 + HALF_FRAME
 
     # Nine reports against a FIFO of eight, so the last push waits for room
     case.poll(REPORT_LEVEL, 8, 0xF, end + WINDOW_GAP)
@@ -576,6 +589,27 @@ def case_core_reset(settings):
     case.reports_all(450)
     case.op(OP_WAIT_IRQ, 1, 450)
     case.read(COUNT_JOBS, 1, 0xFFFF)
+
+    # A context write raised while the contexts are cleared after a core reset
+    # and cut by a one-cycle APB reset, then a read of another word of that
+    # context, which must get its own answer and not the stale read data of
+    # context 9. The release point and the delays put the write's acknowledge
+    # within a few cycles of the read's request.
+    case.write(CONTEXT + 32 * 9, 0x5A5A5A5A)
+    case.read(CONTEXT + 32 * 9, 0x5A5A5A5A)
+    case.op(OP_CORE_RESET, 0, IMMEDIATELY)
+    case.op(OP_CYCLES, 60)
+    case.op(OP_PCLK_CYCLES, 1)
+    case.op(OP_CYCLES, 3)
+    case.op(OP_CORE_RESET, 1, IMMEDIATELY)
+    case.op(OP_PCLK_CYCLES, 2)
+    case.op(OP_START, (CONTEXT + 32 * 3) | (1 << 12), 0x11111111, OUTCOME_ANY)
+    case.op(OP_PCLK_CYCLES, 1)
+    case.op(OP_APB_RESET, 0)
+    case.op(OP_PCLK_CYCLES, 1)
+    case.op(OP_APB_RESET, 1)
+    case.op(OP_JOIN)
+    case.op(OP_READ_AFTER, CONTEXT + 32 * 3 + 4, 0, 0, 0xFFFFFFFF)
     case.end()
     return case, 450
 

@@ -73,6 +73,20 @@ name = "sram_enable_idle"
 patch = "tests/faults/sram_enable_idle.patch"
 fails = "bench"
 
+# Derotation of every sample shows only when a subframe sample is taken in the
+# cycles just before a search starts, which the search run arranges.
+[[fault]]
+name = "derotation_always_on"
+patch = "tests/faults/derotation_always_on.patch"
+fails = "bench"
+
+# A context request taken twice shows only when its second acknowledge meets
+# the next context read, which the core reset run arranges with an APB reset.
+[[fault]]
+name = "context_request_twice"
+patch = "tests/faults/context_request_twice.patch"
+fails = "bench"
+
 # POWER
 # Full load gives the activity, and the bump array feeds the grid. The source
 # points below are written by scripts/bumps.py from the final DEF.
