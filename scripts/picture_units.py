@@ -16,6 +16,7 @@ TREE_NAME = re.compile(r"^(clkbuf_|clockgate|scan_en_)")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SWAPPED = {"W", "E", "FW", "FE"}
+SPARE = re.compile(r"^(spare_\d+_\d+)_")
 
 # Units take colors in name order, so a unit keeps its color from run to run.
 PALETTE = ["#ff9da7", "#edc948", "#e15759", "#4e79a7", "#59a14f", "#9c755f",
@@ -23,6 +24,7 @@ PALETTE = ["#ff9da7", "#edc948", "#e15759", "#4e79a7", "#59a14f", "#9c755f",
 NEUTRAL = "#e3e3e3"
 MACRO_FILL = "#f7f7f7"
 MACRO_FRAME = "#303030"
+SPARE_FRAME = "#000000"
 INK = "#202020"
 BACKGROUND = "#ffffff"
 
@@ -344,11 +346,16 @@ def main():
         layers[owner] = layout.layer(10 + index, 0)
 
     macro_boxes = []
+    spare_boxes = {}
     for name, (master, x, y, orient) in components.items():
         cell_width, cell_height = sizes[master]
         if orient in SWAPPED:
             cell_width, cell_height = cell_height, cell_width
         box = db.Box(x, y, x + int(round(cell_width * units_per_micron)), y + int(round(cell_height * units_per_micron)))
+        spare = SPARE.match(name)
+        if spare:
+            group = spare.group(1)
+            spare_boxes[group] = spare_boxes[group] + box if group in spare_boxes else box
         if name in macro_set:
             top.shapes(layers["macro"]).insert(box)
             macro_boxes.append((name, master, box))
@@ -410,6 +417,13 @@ def main():
             paste(image, backing, left_edge - 1, top_edge - 1, MACRO_FILL)
         paste(image, block, left_edge, top_edge, INK)
 
+    # SPARE CELL GROUPS
+    # Each group is framed, a little larger than its cells so that it shows.
+    for box in spare_boxes.values():
+        x0, y1 = to_pixels(box.left, box.bottom)
+        x1, y0 = to_pixels(box.right, box.top)
+        paste(image, frame(x1 - x0 + 6, y1 - y0 + 6, 2), x0 - 3, y0 - 3, SPARE_FRAME)
+
     # DIE OUTLINE
     x0, y1 = to_pixels(*die[:2])
     x1, y0 = to_pixels(*die[2:])
@@ -430,7 +444,13 @@ def main():
     paste(image, frame(swatch, swatch, 2), x, y, MACRO_FRAME)
     mask = entry.mask(f"SRAM macro ({len(macros)})")
     paste(image, mask, x + swatch + 10, y + (swatch - mask.shape[0]) / 2, INK)
-    y += swatch + 22
+    y += swatch + 10
+    if spare_boxes:
+        paste(image, frame(swatch, swatch, 2), x, y, SPARE_FRAME)
+        mask = entry.mask(f"spare cell group ({len(spare_boxes)})")
+        paste(image, mask, x + swatch + 10, y + (swatch - mask.shape[0]) / 2, INK)
+        y += swatch + 10
+    y += 12
     for text in notes:
         mask = note.mask(text)
         paste(image, mask, x, y, "#606060")
