@@ -250,6 +250,28 @@ set chains [lmap flops $chains end $ends {
   concat [lmap inst $flops {expr {$inst in $ends ? [continue] : $inst}}] [list $end]
 }]
 
+# CHAIN LENGTHS
+# Taking an end from a neighbour can leave a core chain one flop over the
+# limit. Its excess moves on to the next chain along the serpentine, and any
+# excess that reaches the last chain moves back the same way, each time next
+# to the flops it lay beside.
+for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
+  set next [expr {$chain + 1}]
+  while {[llength [lindex $chains $chain]] > $longest} {
+    set flops [lindex $chains $chain]
+    lset chains $next [linsert [lindex $chains $next] 0 [lindex $flops end-1]]
+    lset chains $chain [lreplace $flops end-1 end-1]
+  }
+}
+for {set chain [expr {$core_chains - 1}]} {$chain > 0} {incr chain -1} {
+  set previous [expr {$chain - 1}]
+  while {[llength [lindex $chains $chain]] > $longest} {
+    set flops [lindex $chains $chain]
+    lset chains $previous [linsert [lindex $chains $previous] end-1 [lindex $flops 0]]
+    lset chains $chain [lrange $flops 1 end]
+  }
+}
+
 # STITCH
 set index 0
 foreach flops $chains {
