@@ -16,7 +16,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - A flop behind a closed clock gate misses the synchronous reset, so a report FIFO that starts from random pointers sends garbage reports after reset, and an ``irq`` flop that starts at 1 stays at 1.
      - Every gate enable is ORed with its domain's synchronized reset, at every level.
-     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``): passes. Gate-level runs of every bench run on the synthesized and the final netlist, from three random starts and from all ones (sign-off gatesim on r13): 22 of 22 items pass.
+     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``): passes. Gate-level runs of every bench run on the synthesized and the final netlist, from three random starts and from all ones: 22 of 22 items pass in the sign-off of r13 and of r18. On r20 in the release run of 1.2 (``runs/r20_release.rst``).
    * - DR-02
      - high
      - At one sample in 16 cycles the delay line shifts while an evaluation still reads it, so the metric mixes lags.
@@ -46,27 +46,27 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - A radix-4 CRS transform does not fit beside the SSS transforms at 48 lanes, and a CRS load inside an SSS job overwrites its data.
      - Radix-8 stages. A CRS transform runs only between one job's SSS transform and the next job's PSS load.
-     - Bench run ``full_load``: 2,685 cycles a symbol at 24 lanes with four CRS symbols a cell and the FFT busy 81.5% of the window, within ceil(1008/24) x 64 = 2,688. The array ownership assertion in ``ncs_fft`` holds in every run.
+     - Bench run ``full_load``: 2,685 cycles a symbol at 24 lanes with four CRS symbols a cell and the FFT busy 81.5% of the window on r20 as on r18, within ceil(1008/24) x 64 = 2,688. The array ownership assertion in ``ncs_fft`` holds in every run.
    * - DR-08
      - high
      - Ungated flops, a capture writer clocked while armed and LVT leakage put idle power at 25 to 32% of full load.
      - Only synchronizers and gate-enable registers run ungated. Capture is clocked once per sample. RVT is the base threshold voltage.
-     - Gated-flop script: 99.9% of flops behind gates (r13). Power-share script on the routed netlist: idle 26.0% and measure 84.6% of full load on r06, idle 8.2% and measure 79.4% on r10 (``runs/r10_power.rst``), and on r13, with the FFT datapath behind its valid flags, the scheduler's sets gated and a full load that keeps the FFT busy, idle 8.2% (met) and measure 56.1% (missed, listed in ``signoff/pending``, ``runs/r11_measure_power.rst``).
+     - Gated-flop script: 99.9% of flops behind gates on r13 and r18, 99.5% on r20 with the 57 spare flops counted as ungated. Power-share script on the routed netlist: idle 26.0% and measure 84.6% of full load on r06, idle 8.2% and measure 79.4% on r10 (``runs/r10_power.rst``), idle 8.2% and measure 56.1% on r13 (release 1.0, measure missed, ``runs/r11_measure_power.rst``), idle 9.8% and measure 42.9% on r18 (release 1.1, ``runs/r14_fft_energy.rst``), and idle 9.8% and measure 42.7% on r20 (release 1.2): met.
    * - DR-09
      - high
      - With the clock pin in a corner and three gate levels, insertion delay at the far lane corner reaches 365 to 430 ps.
      - Lanes behind two levels, clock pin at the middle of the east edge, large LVT clock gates and buffers, clock nets on M5 to M7.
-     - Insertion and skew script at SS on the routed design (r13): 306.7 ps latest sink, 39.4 ps skew.
+     - Insertion and skew script at SS on the routed design: 317.7 ps latest sink and 40.8 ps skew on r20 (306.7 and 39.4 ps on r13).
    * - DR-10
      - medium
      - The SRAM rows carry about three times the current density at which 1.3% drop was seen, so 3.5 to 4% drop is expected against 3%.
      - M5 macro grids at 2.16 um pitch over every SRAM, and a bump array placed so that bumps sit over the SSS metric row and the capture row.
-     - Sign-off IR with the bump array as power sources (r13): 2.08% against 2.4% at full load.
+     - Sign-off IR with the bump array as power sources, at full load against 2.4%: 2.07% (VDD) and 1.66% (VSS) on r20 (2.08% on r13).
    * - DR-11
      - medium
      - A 16x16 multiply with its adder in one stage takes about 950 ps at SS.
      - Every 16x16 multiply takes two pipeline stages.
-     - Placed timing at SS: +22.4 ps (p04); routed, sign-off setup slack +14.1 ps at SS (r13).
+     - Placed timing at SS: +22.4 ps (p04); routed, sign-off setup slack at SS +14.1 ps on r13 and +12.0 ps on r20.
    * - DR-12
      - medium
      - Reset ports are unconstrained endpoints, shift paths are untimed with ``scan_en`` held at 1, and ``scan_out`` has no budget in ``func``.
@@ -86,7 +86,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - medium
      - Two offset 50 um bump grids model twice the bumps that a 50 um pitch allows.
      - One 50 um array with VDD and VSS alternating is modelled, and the grid and bump origin are designed for it (integration notes).
-     - Sign-off IR with the checkerboard as sources (r13): 2.08% (VDD) and 1.74% (VSS) against 2.4%.
+     - Sign-off IR with the checkerboard as sources: 2.08% (VDD) and 1.74% (VSS) on r13, 2.07% and 1.66% on r20, against 2.4%.
    * - R2-4
      - medium
      - The winning lag of a weak, fading cell is taken from the last half-frame alone and can be 6 samples off, which costs RSRP.
@@ -131,7 +131,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - The lag record's first form added 27 flops (a 24-bit lag word and three control flops). The 15 core chains held 14,974 flops on r18 and may hold 14,985 at 999 a chain, so one chain would reach 1,001.
      - The lag word is read, updated and written back at every position, and it passes through the sum registers while they are free. The change adds no flop (3,686 registers in the unit against 3,687 before).
-     - Synthesis of the unit before and after. Scan chains of the closing layout in the layout check and the scan shift check.
+     - Synthesis of the unit before and after. On r20 the 15 core chains hold 997 to 999 flops (layout check), and the scan shift check flushes all 16 chains.
    * - R4-2
      - low
      - The plan gave about 400 cells and compared only with the largest form of the fine-timing estimate, and said the change adds no power to the power workloads, which its cells' leakage does.

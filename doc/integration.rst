@@ -219,9 +219,9 @@ The block is full scan in 16 chains of ``SDFH`` flops, which shift on the rising
      - 89
      - 89
 
-The longest chain takes 999 shift cycles, 4.995 us at 200 MHz. Chains 0, 1, 2, 5, 7, 8, 9, 10, 13, 14 and 15 invert from ``scan_in`` to ``scan_out``, and the others do not. ``ncs_top_scan_chains.txt`` lists each chain's flops from ``scan_in`` to ``scan_out``. On r18 the lengths and polarities equal what ``scripts/scan_shift.py`` measured by flushing every chain in simulation.
+The longest chain takes 999 shift cycles, 4.995 us at 200 MHz. Chains 6, 10 and 13 pass the data plainly from ``scan_in`` to ``scan_out``, and the others invert it. ``ncs_top_scan_chains.txt`` lists each chain's flops from ``scan_in`` to ``scan_out``. On r20 the lengths and polarities equal what ``scripts/scan_shift.py`` measured by flushing every chain in simulation.
 
-``scan_en`` reaches 15,796 pins (the scan enable of 15,063 flops and the test enable of 733 clock gates) through its own tree, which stitching built as a root, 3 trunk, 42 branch and 659 leaf buffers. After repair the final netlist has 926 buffers and inverters on it, in up to 15 levels. The tree is timed in ``shift`` with the scan port budget.
+``scan_en`` reaches 15,796 pins (the scan enable of 15,063 flops and the test enable of 733 clock gates) through its own tree, which stitching built as a root, 3 trunk, 42 branch and 659 leaf buffers. After repair the final netlist of r18 had 926 buffers and inverters on it, in up to 15 levels. The tree is timed in ``shift`` with the scan port budget.
 
 Power
 -----
@@ -230,17 +230,91 @@ The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8
 
 The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
 
-The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r18 read 2.05% on VDD and 1.65% on VSS at its full-load power of 61.4 mW, so 2.56% and 2.07% at 1.25 times full load. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.56 of the 3% on VDD and 2.07 on VSS, and the chip's drop to the bumps must fit in the remaining 0.44% (2.8 mV) on VDD and 0.93% (5.9 mV) on VSS, because the drops of the levels add.
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r20 read 2.07% on VDD and 1.66% on VSS at its full-load power of 61.4 mW, so 2.59% and 2.08% at 1.25 times full load. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.59 of the 3% on VDD and 2.08 on VSS, and the chip's drop to the bumps must fit in the remaining 0.41% (2.6 mV) on VDD and 0.92% (5.8 mV) on VSS, because the drops of the levels add.
 
 Routing
 -------
 
 Signals are routed on M1 to M7, with the block's pins on M4 (186) and M5 (33). The abstract blocks M1 to M7 over the whole die, so the chip routes no signal across the block. M8 and M9 hold only the block's supply straps.
 
+Unit placement
+--------------
+
+The unit picture of r18 shows the FFT in two groups and the SSS lane array far from its metric SRAMs, and that of r20 shows the same two splits. We traced both on the final DEF and timed the nets between the groups at SS with the final netlist, the sign-off's parasitics and the functional constraints, which together read the sign-off's worst slack of +12.4 ps. A net counts as between two groups when its driver is in one and a load in the other, with repair buffers followed through to the real loads. Clock, scan and reset nets are left out. We ran no placement trial, so the effects of a guide given below are estimates from the layout's geometry and slacks.
+
+FFT
+~~~
+
+The south-west group, under the PSS metric SRAM, holds both radix-8 lanes (6,289 cells, 1,047 um2) and, at its north end, 922 cells of the multipliers' operand stage. The group around ``u_fft.u_work``, 77 um away, holds the multiplier arrays (6,364 cells), the last stage (1,010), the work memory port (947), the ring read select and tags (800) and the drain and control logic (786).
+
+The lanes read the capture ring in the load stage and the work memory in the middle stage, both through the lane-input selects, which sit with the ring data in the pin channels of the capture row. The ring SRAMs face west into channels that are kept free of logic, so the capture unit's 128 read registers went to the ends of the row and above it (68 in the south-east corner, 56 north of the row). The only free room at the west end of the row is the pocket under the PSS metric SRAM (2,595 um2, now 48% filled), and the lanes, the largest block of the FFT with only about 110 nets in, went there. Their 134 output nets into the operand stage are at most 24 um long, because the operand registers followed them.
+
+The stretch is therefore on the lane inputs and not between the lanes and the multipliers. The worst of these paths (+12.6 ps, the second worst of the block) runs from ``u_capture.ring_rd_data[37]`` in the south-east corner to the tag select north of the row, down to the ring-or-work select at the foot of the channel of ring 2, and west along the south edge into ``u_fft.u_lane1``, about 320 um. The two selects with their long output wires take 249 ps of its 482 ps.
+
+SSS
+~~~
+
+The south-east group holds the lane array, its group registers, the hypothesis generator and metric stages 0 to 3 (10,255 cells). The north group holds metric stages 4 to 7 (squarer, saturating sum, bank registers and running maximum, 2,329 cells) under the four metric SRAMs. The split falls on the 26 magnitude registers. The lane broadcast, which comes from the FFT read data through ``u_sss.unpack_word`` near the middle of the die, pulls the lanes there, and the magnitude bus is the only link that pulls them north. The worst path of the block crosses it, from ``magnitude_q[8]`` to ``cross_q[11]`` with +12.4 ps, of which the crossing takes 157 ps (two buffers and about 115 um of wire) ahead of the 630 ps of the squarer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Split
+     - Nets
+     - Count
+     - Routed, total
+     - Longest
+     - Repair cells
+     - Worst setup slack (SS)
+   * - FFT
+     - ring and work memory data into the radix-8 lanes
+     - 106
+     - 13.3 mm
+     - 270 um
+     - 166
+     - +12.6 ps
+   * - FFT
+     - operand stage to and from the multiplier arrays
+     - 203
+     - 6.5 mm
+     - 120 um
+     - 85
+     - +15.7 ps
+   * - FFT
+     - drain index, stage flags and enables
+     - 11
+     - 3.0 mm
+     - 558 um
+     - 84
+     - +14.8 ps
+   * - SSS
+     - magnitudes (stage 3) into the squarer (stage 4)
+     - 26
+     - 2.9 mm
+     - 119 um
+     - 97
+     - +12.4 ps
+   * - SSS
+     - stage flags and control
+     - 9
+     - 0.4 mm
+     - 106 um
+     - 2
+     - +139.8 ps
+
+The lane-input lengths include the branches of the read data to the last stage and to the SSS unit.
+
+We do not guide placement for either split, because each stretch already lies on the narrowest bus of its data flow, and a region would only move it:
+
+- From the lanes to the SSS metric SRAMs the buses are 84 group-result bits, 26 magnitude bits, 82 product bits, 27 energy bits and 200 SRAM nets. Pulling stage 3 north moves the 100 um onto the group results, and pulling the squarer south moves it onto the products or the SRAM nets. Shortening the distance itself would need the metric SRAMs or the lane array to move, which reopens the SRAM row that the bumps were placed over.
+- The drivers of the FFT lane inputs lie on average 117 um from the lanes now and 123 um from the centre of the work memory group, so a fence beside ``u_work`` would not shorten them. It would need about 1,800 um2 there, where 1,347 um2 of FFT cells already sit, and the multipliers pushed out would take the stretch on their 320 operand registers or on the 64-bit write port.
+
+If a later change needs margin on these paths, two changes shorten or balance the wire instead of moving it. The SSS magnitude registers have +85.9 ps on their inputs and +12.4 ps on their outputs, so placing them nearer the squarer should leave about 45 ps on each side (estimate). The 68 capture read registers in the south-east corner drive 121 um on average, against 42 um for those north of the row, and keeping them off that corner would take up to about 5 mm off the lane inputs (estimate). About 250 logic cells, the lane-input selects among them, also sit inside the soft-blocked ring pin channels, which we have not yet looked into.
+
 Spare cells
 -----------
 
-The block carries spare cells, so that a fix found after the base layers are made can be done in metal alone. ``flow/spares.tcl`` adds them after global placement and scan stitching, ahead of repair. We divide the core into 8 by 12 tiles of 20.7 x 20.7 um, and each tile takes one group at the free place nearest its centre. A group is two rows of cells, 2.4 um wide, so that it also fits the narrow strips beside the SRAMs. Groups stay out of the macro halos and out of the soft blockages in front of the SRAM pins, so the 39 tiles that these cover whole have none. The 57 groups hold 798 cells in 71 um2 (0.17% of the core). The 627 logic cells among them are 1.1% of the synthesized netlist. The figures in this section come from the first routed layout with spares, whose synthesized netlist had 58,829 cells.
+The block carries spare cells, so that a fix found after the base layers are made can be done in metal alone. ``flow/spares.tcl`` adds them after global placement and scan stitching, ahead of repair. We divide the core into 8 by 12 tiles of 20.7 x 20.7 um, and each tile takes one group at the free place nearest its centre. A group is two rows of cells, 2.4 um wide, so that it also fits the narrow strips beside the SRAMs. Groups stay out of the macro halos and out of the soft blockages in front of the SRAM pins, so the 39 tiles that these cover whole have none. The 57 groups hold 798 cells in 71 um2 (0.17% of the core). The 627 logic cells among them are 1.1% of the 58,767 synthesized cells of r20, on which the figures of this section were taken.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +333,7 @@ The block carries spare cells, so that a fix found after the base layers are mad
      - 2
      - 114
      - ``_nor2_0``, ``_nor2_1``
-     - 20.8
+     - 21.3
    * - ``INVx1_ASAP7_75t_R``
      - 2
      - 114
@@ -269,22 +343,22 @@ The block carries spare cells, so that a fix found after the base layers are mad
      - 1
      - 57
      - ``_buf``
-     - 21.0
+     - 20.8
    * - ``AO21x1_ASAP7_75t_R``
      - 1
      - 57
      - ``_ao21``
-     - 21.5
+     - 21.0
    * - ``OA21x2_ASAP7_75t_R``
      - 1
      - 57
      - ``_oa21``
-     - 21.0
+     - 20.9
    * - ``AO22x1_ASAP7_75t_R``
      - 1
      - 57
      - ``_mux``
-     - 21.3
+     - 21.0
    * - ``DFFHQNx1_ASAP7_75t_R``
      - 1
      - 57
@@ -305,29 +379,30 @@ Every input is tied low and every output is open:
 
 An ECO takes the spares it needs by name, moves their pins from the tie net to its own nets and leaves the rest tied.
 
-The largest distance is the Manhattan distance on the routed layout from any cell outside the SRAM pin channels to the nearest spare of that kind. The 1,685 cells in the channels, where no group is placed, lie up to 72.7 um from a spare. ``scripts/check_layout.py`` prints these figures.
+The largest distance is the Manhattan distance on the placed layout from any cell outside the SRAM pin channels to the nearest spare of that kind. The 870 cells in the channels, where no group is placed, lie up to 72.7 um from a spare. ``scripts/check_layout.py`` prints these figures.
 
 The project's own checks count the spares as follows:
 
 - Scan. The spare flop is a plain ``DFFHQN`` made after the chains are stitched, so no chain holds one and the chain lengths are those of the stitch. ``scripts/check_layout.py`` leaves ``spare_*`` flops out of its check for flops without a scan twin. Its spares check counts the groups and cells and fails on a spare input that is not on a spare tie net or a spare output that drives a net. ``scripts/scan_chains.py`` lists scan flops only.
 - Gated flops. No clock reaches a spare flop. ``scripts/gated_flops.py`` counts the flops whose clock pin is tied as ungated and prints their number (57), which takes the share from 99.9% to 99.5%.
-- SLVT share. The spares count as RVT cells. The final netlist has 3,187 SLVT cells of 70,619 (4.5%).
-- Utilization. ``scripts/check_layout.py`` counts the spares with the other standard cells, 55.7% of the core after placement and 57.4% after routing.
+- SLVT share. The spares count as RVT cells. The final netlist of r20 has 3,102 SLVT cells of 70,202 (4.4%).
+- Utilization. ``scripts/check_layout.py`` counts the spares with the other standard cells, 55.7% of the core after placement on r20, and the final report reads 57.5% after routing.
 - Equivalence. The paired proof of the placed netlist against the synthesized one lists the 57 spare flops as unpaired registers of the placed netlist with nothing to compare, and passes.
 
 Estimates
 ---------
 
 - The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
-- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r18 it is 61.4 mW at full load, of which 8.7 mW are standard cells, 19.7 mW SRAM Liberty power and 33.0 mW the fixed figure.
-- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r18 gives 38.8 mW at full load (10 SRAMs enabled), 22.2 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none). An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
+- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r20 it is 61.4 mW at full load, of which 8.7 mW are standard cells, 19.7 mW SRAM Liberty power and 33.0 mW the fixed figure.
+- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r20 gives 38.8 mW at full load (10 SRAMs enabled), 22.2 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none). An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
 - ``make workload-reports`` prints both totals for each workload (``scripts/power_units.py table``). Both rest on assumed SRAM power, so they and the IR drop are estimates. The power shares count standard cells only.
 - The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
 
 Open items and known weaknesses
 -------------------------------
 
-- On r18 the sign-off's bench, size, timing, clock, electrical, power and IR checks pass. The ``measure`` power share, which the sign-off command does not measure, meets its target of 45%: the standard-cell power of ``measure`` is 42.9% of ``full_load`` (3.79 of 8.84 mW, ``scripts/power_share.py``). ``README.md`` gives every target against its result.
+- On r20, the closing layout of release 1.2, the sign-off's size, timing, clock, electrical, power and IR checks pass, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 42.7% of ``full_load`` against 45% (3.750 of 8.780 mW, ``scripts/power_share.py``). ``README.md`` gives every target against its result.
 - The SRAMs have typical timing views only, so their paths are estimates at every corner (see Estimates).
-- Hold slack at FF is +7.1 ps inside the block in both modes, worst at the SRAM pin ``u_capture.g_ring[3].u_ring.u_ram/wd_in[36]``. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
-- The winning lag of a PSS position comes from the last half-frame alone (``doc/plan.rst``, Known weaknesses).
+- Hold slack at FF is +7.8 ps inside the block in both modes, worst at the APB write data input ``apb_pwdata[13]``, and +8.4 ps at the worst SRAM data input ``u_capture.g_ring[0].u_ring.u_ram/wd_in[119]``. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
+- The flow's own extraction reads hold at the capture SRAM data inputs 0.9 to 2.3 ps better than the sign-off's (``runs/r20_release.rst``).
+- A PSS lag is still chosen per half-frame on the 2-sample grid of the decimated correlation, and for a cell near the noise in every half-frame it can still be up to 6 samples off (``doc/plan.rst``, Known weaknesses).

@@ -200,7 +200,7 @@ Changes after freeze, each with the report that asked for it:
    * - The PSS correlator keeps a lag record for every position and root in unused words of its metric SRAM, and the peak finder takes the recorded lag in place of the last half-frame's (``rtl/ncs_pss.sv``, ``model/ncs_model/pss.py``, plan in "Timing of a fading cell" above).
      - Design review R2-4: a weak cell that fades in the last half-frame of a search was timed up to 6 samples off, which the bench case ``fade`` shows on release 1.1.
 
-The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze, 57.4% after repair and the tree on the closing layout of release 1.0 (r13), and 57.3% on that of release 1.1 (r18). The layout check in CI holds the core to the frozen size and reports that share.
+The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze, 57.4% after repair and the tree on the closing layout of release 1.0 (r13), 57.3% on that of release 1.1 (r18), and 57.5% on that of release 1.2 (r20), spare cells included. The layout check in CI holds the core to the frozen size and reports that share.
 
 ``LANES`` stays at 24, the lane count nearest the instance estimate of about 48,000. Every lane count synthesizes above it (58,780 cells at 24 lanes on r10, 64,774 at 24 and 72,245 at 48 at freeze), so the corrected size estimate of the block is about 59,000 synthesized cells at 24 lanes. The throughput goal follows the lane count, ceil(1008 / 24) x 64 = 2,688 cycles a symbol. The chain length of 1,000 flops in the test plan is our own choice and sets no lane count.
 

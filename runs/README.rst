@@ -255,6 +255,33 @@ cells).
      - 1 track
      - 0
      - 41,296 um2, 57%
+   * - r19
+     - ``cc259f5``: PSS lag record without new flops, 57 spare cell groups
+     - routed; three core chains of 1,000 flops fail the layout check (``r20_release.rst``)
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 6 tracks
+     - 0
+     - 41,296 um2, 57%
+   * - r20
+     - 58,767 cells by sign-off's count, as r19; the stitch moves a chain's excess flop on (``9eeedca``)
+     - routed, sign-off slack, electrical, clock, power and IR checks (pass), closing layout of release 1.2 (``r20_release.rst``)
+     - +12.0
+     - 0
+     - +7.8
+     - 3 tracks
+     - 0
+     - 41,296 um2, 57.5%
+   * - r21
+     - as r20
+     - r20 from routing with via resistances set on the cut layers: byte for byte r20, change dropped
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 3 tracks
+     - 0
+     - 41,296 um2, 57.5%
 
 Records:
 
@@ -289,14 +316,17 @@ Records:
   flow and sign-off at the SRAM data inputs.
 - ``r18_release.rst``: the release run of 1.1 on r18, with the worst setup
   and hold path of each mode.
+- ``r20_release.rst``: the closing layout of 1.2, the chain fix of r19, the
+  hold gap between the flow's and the sign-off's extraction at the SRAM data
+  inputs, the worst paths of each mode and the release run.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
 frozen outline; r08 was the database of the first recorded whole sign-off, and
 r10 that of the second. r13 was the closing layout of release 1.0, and its
 power and IR drop by workload are in ``r13_workloads.rst``. r18 is the closing
-layout of release 1.1, the database of the current whole sign-off and of
-``runs/signoff.csv``. ``ci_lanes.rst`` records the timing of the CI stages.
+layout of release 1.1, and r20 that of release 1.2, the database of the
+current whole sign-off and of ``runs/signoff.csv``. ``ci_lanes.rst`` records the timing of the CI stages.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers

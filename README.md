@@ -4,63 +4,76 @@
 
 ![Routed block, cells colored by unit](runs/ncs_units.png)
 
-The picture is drawn from the closing layout r18 by `scripts/picture_units.py` (`make units-picture`).
+The picture is drawn from the closing layout r20 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups.
 
 ## Targets and results
 
-Every figure comes from the run and commit named in its row: the sign-off's slack, electrical, clock, size, power and IR checks and the project's own checks on the closing layout r18, built from commit `b502dc7`. The release run below rebuilds that layout from a clean checkout and runs the whole sign-off with `--record` (`runs/signoff.csv`), and `make signoff` compares this table with it. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares.
+Every figure comes from the run and commit named in its row: the sign-off's slack, electrical, clock, size, power and IR checks and the project's own checks on the closing layout r20 of release 1.2, built from commit `9eeedca`. The release run below rebuilds that layout from a clean checkout and runs the whole sign-off with `--record` (`runs/signoff.csv`), and `make signoff` compares this table with it. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares.
 
 | Target | Limit | Result | Run | Commit | Figure |
 |---|---|---|---|---|---|
-| Setup slack at SS, both modes, with OCV | >= 0 | +12.4 ps | sign-off on r18 | `b502dc7` | `setup_slack_ns` |
-| Hold slack at FF, both modes | >= 0 | +7.1 ps | sign-off on r18 | `b502dc7` | `hold_slack_ns` |
-| Clock insertion delay at SS, every register and SRAM | 350 ps | 319.3 ps | `scripts/clock_insertion.tcl` on r18 | `b502dc7` | `clock_insertion_ps` |
-| Clock skew at SS | 80 ps | 37.1 ps | `scripts/clock_insertion.tcl` on r18 | `b502dc7` | `clock_skew_ps` |
-| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 2.05% (VDD), 1.65% (VSS) | sign-off on r18 | `b502dc7` | `ir_drop_pct` |
-| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 61.4 mW, of which 8.73 mW standard cells | sign-off on r18 | `b502dc7` | `power_mw` |
-| Power at full load by the specification's SRAM assumption (estimate) | reported | 38.8 mW (8.73 mW standard cells, 10 of 11 SRAMs enabled) | `make workload-reports` on r18 | `b502dc7` | |
-| Idle standard-cell power, share of full load | 15% | 9.8% (0.867 of 8.840 mW) | `scripts/power_share.py` on r18 | `b502dc7` | `idle_power_pct` |
-| Measure standard-cell power, share of full load | 45% | 42.9% (3.790 of 8.840 mW) | `scripts/power_share.py` on r18 | `b502dc7` | `measure_power_pct` |
-| FFT busy over the full-load window | reported | 81.5% | `scripts/power_share.py` on r18 | `b502dc7` | `full_load_fft_busy_pct` |
-| SLVT share of cells | 35% | 4.2% | `scripts/vt_share.py` on the r18 final netlist | `b502dc7` | `slvt_cell_pct` |
-| Flops behind clock gates | at least 90% | 99.9% | `scripts/gated_flops.py` on r18 | `b502dc7` | `gated_flop_pct` |
-| Scan chains that shift a pattern through | 16 | 16 | `scripts/scan_shift.py` on r18 | `b502dc7` | `scan_chains_flushed` |
-| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | sign-off on r18 | `b502dc7` | `die_area_um2` |
-| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r18 netlist fills 57.3% of the frozen core after repair and the tree | flow, r18 | `b502dc7` | |
-| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 59,644 at 24 lanes | sign-off on r18 | `b502dc7` | `synth_cells` |
-| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | bench `full_load` in sign-off on r18 | `b502dc7` | `bench_sss_symbol_cycles` |
-| Router violations, DRC, LVS | none | none, pass, pass | flow on r18; release run | `b502dc7` | |
-| Gate-level bench runs, synthesized and final netlist, four starts | all pass | in the release run below | release run | `b502dc7` | |
+| Setup slack at SS, both modes, with OCV | >= 0 | +12.0 ps | sign-off on r20 | `9eeedca` | `setup_slack_ns` |
+| Hold slack at FF, both modes | >= 0 | +7.8 ps | sign-off on r20 | `9eeedca` | `hold_slack_ns` |
+| Clock insertion delay at SS, every register and SRAM | 350 ps | 317.7 ps | `scripts/clock_insertion.tcl` on r20 | `9eeedca` | `clock_insertion_ps` |
+| Clock skew at SS | 80 ps | 40.8 ps | `scripts/clock_insertion.tcl` on r20 | `9eeedca` | `clock_skew_ps` |
+| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 2.07% (VDD), 1.66% (VSS) | sign-off on r20 | `9eeedca` | `ir_drop_pct` |
+| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 61.4 mW, of which 8.67 mW standard cells | sign-off on r20 | `9eeedca` | `power_mw` |
+| Power at full load by the specification's SRAM assumption (estimate) | reported | 38.8 mW (8.67 mW standard cells, 10 of 11 SRAMs enabled) | `make workload-reports` on r20 | `9eeedca` | |
+| Idle standard-cell power, share of full load | 15% | 9.8% (0.863 of 8.780 mW) | `scripts/power_share.py` on r20 | `9eeedca` | `idle_power_pct` |
+| Measure standard-cell power, share of full load | 45% | 42.7% (3.750 of 8.780 mW) | `scripts/power_share.py` on r20 | `9eeedca` | `measure_power_pct` |
+| FFT busy over the full-load window | reported | 81.5% | `scripts/power_share.py` on r20 | `9eeedca` | `full_load_fft_busy_pct` |
+| SLVT share of cells | 35% | 4.4% | `scripts/vt_share.py` on the r20 final netlist | `9eeedca` | `slvt_cell_pct` |
+| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | `scripts/gated_flops.py` on r20 | `9eeedca` | `gated_flop_pct` |
+| Scan chains that shift a pattern through | 16 | 16 | `scripts/scan_shift.py` on r20 | `9eeedca` | `scan_chains_flushed` |
+| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | sign-off on r20 | `9eeedca` | `die_area_um2` |
+| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r20 netlist fills 57.5% of the frozen core after repair, the tree and the spares | flow, r20 | `9eeedca` | |
+| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 58,767 at 24 lanes | sign-off on r20 | `9eeedca` | `synth_cells` |
+| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | bench `full_load` | `9eeedca` | `bench_sss_symbol_cycles` |
+| Router violations, DRC, LVS | none | none; DRC and LVS in the release run below | flow on r20; release run | `9eeedca` | |
+| Gate-level bench runs, synthesized and final netlist, four starts | all pass | in the release run below | release run | `9eeedca` | |
 
-The power, energy and IR drop of each workload, and the FFT's energy per transform, are in `runs/r14_fft_energy.rst`.
+Power, window and energy of each workload, beside release 1.1 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`):
+
+| Workload | 1.1 (r18): power, window, energy | 1.2 (r20): power, window, energy |
+|---|---|---|
+| `measure` | 3.738 mW, 3,287 ns, 181.0 nJ | 3.697 mW, 3,287 ns, 180.8 nJ |
+| `full_load` | 8.729 mW, 30,464 ns, 1,871.0 nJ | 8.674 mW, 30,464 ns, 1,869.3 nJ |
+| `idle` | 0.831 mW, 10,419 ns, 516.3 nJ | 0.826 mW, 10,419 ns, 516.3 nJ |
+
+The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included. The shares in the table above come from `scripts/power_share.py`, which times the same windows with its own activity mapping.
 
 ## Status
 
-On the closing layout r18 the sign-off's slack, electrical, clock, size, power and IR checks pass, and so do the project's own checks, the two power shares among them: `measure` draws 42.9% of the full-load standard-cell power against 45%, and `idle` 9.8% against 15%. With that every target of the specification is met. The whole sign-off of this layout is the release run below.
+On the closing layout r20 the sign-off's slack, electrical, clock, size, power and IR checks pass, and so do the project's own checks: `measure` draws 42.7% of the full-load standard-cell power against 45%, and `idle` 9.8% against 15%. Every target of the specification is met. The whole sign-off of this layout is the release run below.
 
-Changed since 1.0 (`runs/r14_fft_energy.rst`):
+Changed since 1.1:
 
-- The FFT's radix-8 lanes fill an input buffer and take eight first-level sums into a register when a butterfly completes, in place of eight accumulators loaded by every input; drained points whose twiddle is W^0 bypass the multiplier, and the lanes, the multipliers and the last-stage registers have their own gates. The FFT's energy fell from 1.49 to 1.09 nJ a CRS transform in `measure` and from 1.64 to 1.26 nJ a transform at full load, at unchanged cycle counts, so the gain is energy and not rate (`doc/units/fft.rst`, review cases R3-1 to R3-7).
-- The CRS unit's stages load behind their valid flags and its gate stays shut while it waits for the stream; the scheduler's gate stays shut while a job only waits for a unit; the capture unit derotates only for a consumer.
-- Hold is repaired again on the extracted wires after detailed routing. The flow had seen the capture SRAMs' data inputs 16 to 25 ps better than sign-off, because it repaired on global-route estimates; the flat 15 ps pad is gone, and the flow's view now agrees with sign-off's within about a picosecond on those paths.
-- A sign-off fault (`sram_enable_idle`) shows the SRAM enable check failing in the bench runs, the notes give both power totals of each workload, and the min SPEF of the views is named what it is, the max extraction again.
+- The PSS correlator keeps a lag record for every position and root in unused words of its metric SRAM, the lag of the latest half-frame whose term reaches the mean of the earlier ones, and the peak finder takes it (review case R2-4, `doc/plan.rst`, "Timing of a fading cell"). It adds 375 cells and no flop, and no cycle to any job. The bench case `fade` has a cell faded by 25 dB in the last of four searched half-frames: on 1.1 it is timed 6 samples late, and its RSRP reads 0.43 dB and its SSS metric 1.55 dB below the same cell without the fade; on 1.2 it is timed exactly and reads the same as without the fade. The case fails on the RTL of 1.1 (`doc/checks.rst`).
+- Two mutants that survived in 1.1 are caught by new stimulus in `search` and `core_reset`, and sign-off faults plant them (`derotation_always_on`, `context_request_twice`). Five stay listed with the reason no output shows them.
+- 57 spare cell groups (NAND2, NOR2, inverters, buffer, AO21, OA21, AO22 as a multiplexer, a flop) sit on a 20.7 um tile grid, inputs tied and outside the scan chains, so that a later fix can be made in metal alone (`doc/integration.rst`, Spare cells).
+- The scan stitch keeps every core chain under 1,000 flops however the chain ends fall.
+- The integration notes give the data-flow reason for the split placement of the FFT and of the SSS unit, with the nets between the groups.
 
 Open:
 
 - The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
-- The winning lag of a PSS position comes from the last half-frame alone (`doc/plan.rst`, known weaknesses).
-- The bench runs take about 110 s together in the sign-off, against its aim of 40 s, which makes the gate-level runs and mutants slow; `search16` alone needs 153,600 samples.
-- Mutants that survive the bench within the sign-off's bars are listed in `doc/checks.rst`.
+- The flow reads hold at the capture SRAM data inputs up to 2.3 ps better than the sign-off (10.8 against 8.4 ps at the worst pin), because the two extract the same layout differently (`runs/r20_release.rst`). Every hold check passes at sign-off.
+- The bench runs take about 119 s together, against the sign-off's aim of 40 s, which makes the gate-level runs and mutants slow: `search16` alone needs 6.15 million cycles at the minimum sample spacing (68 s), and `detect` and `fade` 20 and 16 s (`doc/checks.rst`).
+- Five mutants survive within the sign-off's bars; `doc/checks.rst` gives the reason for each.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit `d833f9b` (tag `v1.1`). Its design and flow files are those of `b502dc7`, from which r18 was built. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it: it rebuilt the layout from the RTL to GDS (the final DEF and netlist are byte for byte those of r18), ran the whole sign-off beside the project's own checks in 126 minutes, recorded its figures in `runs/signoff.csv`, and compared the table above. The sign-off's verdict was `SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. The last line:
+Each release is named by its commit. Tags are not relied on, since a checkout may not carry them.
 
-```
-make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 15 of 15 figures agree
-```
+| Release | Commit | Closing layout | Built from | Sign-off |
+|---|---|---|---|---|
+| 1.2 | the commit that adds this row | r20 | `9eeedca` | the release run below |
+| 1.1 | `d833f9b` | r18 | `b502dc7` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (`705f443`) |
+| 1.0 | `bb9816f` | r13 | `bb9816f` | whole sign-off on r13: SIGNOFF PASS; the project's `measure` share read 56.1% against 45%, so 1.0 missed that target |
 
-Release 1.0 is commit `bb9816f` (tag `v1.0`), whose layout r13 passed the whole sign-off with the `measure` share at 56.1%. The run record of r18, with the worst paths of each mode, is `runs/r18_release.rst`.
+Release 1.2 runs `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of its commit: it rebuilds the layout from the RTL to GDS, runs the whole sign-off beside the project's own checks, records the sign-off's figures in `runs/signoff.csv` and compares the table above with both. Its result is recorded in `runs/r20_release.rst`.
+
+The run records of the closing layouts, with the worst paths of each mode, are `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
 
 ## Layout of the repository
 
