@@ -52,7 +52,7 @@ The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The 
 - The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
 - The GDS holds the SRAMs as empty cells, because the platform has no layout of them. The chip's GDS merge must supply them.
 
-Views of r18, as ``make views`` printed them:
+Views of r20, as ``make views`` printed them:
 
 .. list-table::
    :header-rows: 1
@@ -61,20 +61,20 @@ Views of r18, as ``make views`` printed them:
      - Size
      - Content
    * - GDS
-     - 93.9 MB
-     - 321 cells, 43 layers, 930,142 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
+     - 93.6 MB
+     - 327 cells, 43 layers, 927,355 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
    * - LEF
      - 40 kB
      - 219 signal pins (186 on M4, 33 on M5), VDD with 38 and VSS with 39 shapes on M8 and M9, obstructions on M1 to M7
    * - Netlist
      - 9.0 MB
-     - 70,207 cells and 11 SRAMs, 74,888 nets
+     - 70,202 cells and 11 SRAMs, 74,772 nets
    * - SPEF, each
-     - 105.2 MB
-     - 74,133 nets, every net of the netlist but the 755 with one pin
+     - 105.0 MB
+     - 73,995 nets, every net of the netlist but the 777 with one pin
    * - SDC, ``func`` and ``shift``
      - 96 kB each
-     - setup slack +12.4 ps (``func``) and +2,448.2 ps (``shift``) at SS when read back, as in the sign-off
+     - setup slack +12.0 ps (``func``) and +2,448.9 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
    * - Liberty, each corner
      - 185 to 186 kB
      - 219 pins, 318 timing groups of 636 arcs (100 setup, 98 hold, 116 clock to output, 4 clock tree)
@@ -106,7 +106,7 @@ Clocks
 
 ``pclk`` is asynchronous to ``clk``, and either clock may stop. Setup uncertainty is 28 ps and hold uncertainty 8 ps on both. Every crossing between the two is bounded by one ``clk`` period of delay with no hold check.
 
-The block has its own clock tree from each port. Seen from the ``clk`` pin on r18:
+The block has its own clock tree from each port. Seen from the ``clk`` pin, on r20 where the source names r20 and on r18 otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -117,37 +117,37 @@ The block has its own clock tree from each port. Seen from the ``clk`` pin on r1
      - FF
      - Source
    * - Latest arrival at a register or SRAM, port driven by ``BUFx8_ASAP7_75t_R``
-     - 319.3 ps
+     - 317.7 ps
      -
      -
-     - ``scripts/clock_insertion.tcl`` (limit 350 ps)
+     - ``scripts/clock_insertion.tcl`` on r20 (limit 350 ps)
    * - Skew over those sinks
-     - 37.1 ps
+     - 40.8 ps
      -
      -
-     - ``scripts/clock_insertion.tcl`` (limit 80 ps)
+     - ``scripts/clock_insertion.tcl`` on r20 (limit 80 ps)
    * - Mean arrival at the registers, ``clk``
      - 276.1 ps
      - 207.1 ps
      - 168.4 ps
-     - sign-off
+     - sign-off on r18
    * - Mean arrival at the registers, ``pclk``
      - 143.6 ps
      - 106.2 ps
      - 85.4 ps
-     - sign-off
+     - sign-off on r18
    * - Clock tree path in the model, ``clk``, min and max (rise)
-     - 238.9, 289.3 ps
-     - 180.0, 222.1 ps
-     - 145.1, 185.1 ps
-     - ``ncs_top_*.lib``
+     - 235.5, 287.8 ps
+     - 177.0, 217.5 ps
+     - 143.7, 178.5 ps
+     - ``ncs_top_*.lib`` of r20
    * - Clock tree path in the model, ``pclk``, min and max (rise)
-     - 122.4, 134.2 ps
-     - 92.7, 102.1 ps
-     - 75.8, 83.8 ps
-     - ``ncs_top_*.lib``
+     - 123.6, 133.8 ps
+     - 94.1, 102.2 ps
+     - 77.4, 84.4 ps
+     - ``ncs_top_*.lib`` of r20
 
-The model's figures are lower than the script's because the model has no driver on the port, which costs about 17 ps at SS. With the same parasitics and no driver the script reads 266.1 to 303.9 ps at SS, and the model's maximum of 289.3 ps is that latest arrival without its 5% late derate, to within 0.1 ps.
+The model's figures are lower than the script's because the model has no driver on the port, which costs about 17 ps at SS. On r18, with the same parasitics and no driver the script read 266.1 to 303.9 ps at SS, and the model's maximum of 289.3 ps was that latest arrival without its 5% late derate, to within 0.1 ps.
 
 Port budgets
 ------------
@@ -221,7 +221,7 @@ The block is full scan in 16 chains of ``SDFH`` flops, which shift on the rising
 
 The longest chain takes 999 shift cycles, 4.995 us at 200 MHz. Chains 6, 10 and 13 pass the data plainly from ``scan_in`` to ``scan_out``, and the others invert it. ``ncs_top_scan_chains.txt`` lists each chain's flops from ``scan_in`` to ``scan_out``. On r20 the lengths and polarities equal what ``scripts/scan_shift.py`` measured by flushing every chain in simulation.
 
-``scan_en`` reaches 15,796 pins (the scan enable of 15,063 flops and the test enable of 733 clock gates) through its own tree, which stitching built as a root, 3 trunk, 42 branch and 659 leaf buffers. After repair the final netlist of r18 had 926 buffers and inverters on it, in up to 15 levels. The tree is timed in ``shift`` with the scan port budget.
+``scan_en`` reaches 15,796 pins (the scan enable of 15,063 flops and the test enable of 733 clock gates) through its own tree, which stitching built as a root, 3 trunk, 42 branch and 659 leaf buffers. After repair the final netlist of r20 has 1,062 repeaters on it, in up to 16 levels. The tree is timed in ``shift`` with the scan port budget.
 
 Power
 -----

@@ -12,7 +12,23 @@ set problems {}
 set mode [file rootname [file tail $::env(VIEWS_SDC)]]
 
 # CONSTRAINED
-with_output_to_variable unchecked {check_setup -verbose}
+# The spare flops' clock pins are tied low on purpose, so a list of unclocked
+# register pins that holds nothing else is dropped.
+with_output_to_variable setup_report {check_setup -verbose}
+set lines [split $setup_report "\n"]
+set unchecked {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+    set listed [lrange $lines [expr {$index + 1}] [expr {$index + $count}]]
+    if {[llength [lsearch -all -regexp -not $listed {^\s*spare_\d+_\d+_flop/CLK$}]] == 0} {
+      puts "views: $count unclocked register pins, all of spare flops"
+      incr index $count
+      continue
+    }
+  }
+  append unchecked $line "\n"
+}
 if {[string trim $unchecked] ne ""} {
   puts $unchecked
   lappend problems "check_setup finds unconstrained or unclocked paths"
