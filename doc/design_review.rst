@@ -16,7 +16,7 @@ The plan was reviewed before any design work by three reads that had only the re
      - high
      - A flop behind a closed clock gate misses the synchronous reset, so a report FIFO that starts from random pointers sends garbage reports after reset, and an ``irq`` flop that starts at 1 stays at 1.
      - Every gate enable is ORed with its domain's synchronized reset, at every level.
-     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``): passes. Gate-level runs of every bench run on the synthesized and the final netlist, from three random starts and from all ones: 22 of 22 items pass in the sign-off of r13 and of r18. On r20 in the release run of 1.2 (``runs/r20_release.rst``).
+     - Bench run ``core_reset`` (reset with ``rpt_ready`` held low, then no report and no ``irq``): passes. Gate-level runs of every bench run on the synthesized and the final netlist, from three random starts and from all ones: 22 of 22 items pass in the sign-off of r13 and of r18, and 24 of 24 (with the run ``fade``) in the release run of 1.2 on r20.
    * - DR-02
      - high
      - At one sample in 16 cycles the delay line shifts while an evaluation still reads it, so the metric mixes lags.

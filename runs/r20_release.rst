@@ -64,3 +64,28 @@ Sign-off's slack check on r20 (``signoff run --only slack,electrical,clocks,size
   Endpoint: clockgate$_171 (rising clock gating-check end-point clocked by clk)
     5.1193   data required time
     2.4489   slack (MET)
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of the release commit ``b049495`` and took 128 minutes: the rebuild to GDS, whose final DEF and netlist equal those of r20 byte for byte, then the whole sign-off (about 118 minutes) beside the project's own checks. Excerpt of its log::
+
+  PASS  slack        36 of 36 items passed, 424 s
+  PASS  bench        16 of 16 items passed, 481 s
+  PASS  lvs          7 of 7 items passed, 481 s
+  PASS  power        4 of 4 items passed, 1622 s
+  PASS  ir           2 of 2 items passed, 2127 s
+  PASS  drc          3 of 3 items passed, 4068 s
+  PASS  mutants      2 of 2 items passed, 5235 s
+  PASS  gatesim      24 of 24 items passed, 6868 s
+  PASS  faults       3 of 3 items passed, 188 s
+  SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  FIGURE clock_insertion_ps 317.7
+  FIGURE clock_skew_ps 40.8
+  FIGURE measure_power_pct 42.7
+  FIGURE idle_power_pct 9.8
+  compare_figures: 15 of 15 figures agree
+
+The three faults (``sram_enable_idle``, ``derotation_always_on``, ``context_request_twice``) were each caught by the bench. The mutant check caught 28 of 30 drawn over all modules and 18 of 20 in control logic. Mutants 22 and 25 were set aside by the sign-off's rule for a RAM's idle pins and redrawn, and four survived, as ``doc/checks.rst`` lists. The bench runs took 130 s together in that run, against the aim of 40 s.
+
+``make views`` of the release commit stops at the read-back of the constraints, because the 57 spare flops are unclocked registers. ``03a178b`` lets the check accept a list that holds only spare flops, and the views of r20 in the integration notes come from that commit.

@@ -29,8 +29,8 @@ Every figure comes from the run and commit named in its row: the sign-off's slac
 | Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r20 netlist fills 57.5% of the frozen core after repair, the tree and the spares | flow, r20 | `9eeedca` | |
 | Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 58,767 at 24 lanes | sign-off on r20 | `9eeedca` | `synth_cells` |
 | SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | bench `full_load` | `9eeedca` | `bench_sss_symbol_cycles` |
-| Router violations, DRC, LVS | none | none; DRC and LVS in the release run below | flow on r20; release run | `9eeedca` | |
-| Gate-level bench runs, synthesized and final netlist, four starts | all pass | in the release run below | release run | `9eeedca` | |
+| Router violations, DRC, LVS | none | none, pass, pass | flow on r20; release run | `9eeedca` | |
+| Gate-level bench runs, synthesized and final netlist, four starts | all pass | 24 of 24 items | release run | `9eeedca` | |
 
 Power, window and energy of each workload, beside release 1.1 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`):
 
@@ -44,7 +44,7 @@ The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included
 
 ## Status
 
-On the closing layout r20 the sign-off's slack, electrical, clock, size, power and IR checks pass, and so do the project's own checks: `measure` draws 42.7% of the full-load standard-cell power against 45%, and `idle` 9.8% against 15%. Every target of the specification is met. The whole sign-off of this layout is the release run below.
+The whole sign-off of the closing layout r20, rebuilt from a clean checkout of the release commit, gives SIGNOFF PASS, and the project's own checks pass: `measure` draws 42.7% of the full-load standard-cell power against 45%, and `idle` 9.8% against 15%. Every target of the specification is met.
 
 Changed since 1.1:
 
@@ -67,11 +67,15 @@ Each release is named by its commit. Tags are not relied on, since a checkout ma
 
 | Release | Commit | Closing layout | Built from | Sign-off |
 |---|---|---|---|---|
-| 1.2 | the commit that adds this row | r20 | `9eeedca` | the release run below |
+| 1.2 | `b049495` | r20 | `9eeedca` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (recorded below) |
 | 1.1 | `d833f9b` | r18 | `b502dc7` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (`705f443`) |
 | 1.0 | `bb9816f` | r13 | `bb9816f` | whole sign-off on r13: SIGNOFF PASS; the project's `measure` share read 56.1% against 45%, so 1.0 missed that target |
 
-Release 1.2 runs `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of its commit: it rebuilds the layout from the RTL to GDS, runs the whole sign-off beside the project's own checks, records the sign-off's figures in `runs/signoff.csv` and compares the table above with both. Its result is recorded in `runs/r20_release.rst`.
+Release 1.2 is commit `b049495`. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it: it rebuilt the layout from the RTL to GDS (the final DEF and netlist are byte for byte those of r20), ran the whole sign-off beside the project's own checks in 128 minutes, recorded its figures in `runs/signoff.csv`, and compared the table above with both. The gate-level runs passed 24 of 24 items, DRC and LVS passed, the faults check caught all three planted faults, and the mutant check caught 28 of 30 and 18 of 20. The last line:
+
+```
+make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 15 of 15 figures agree
+```
 
 The run records of the closing layouts, with the worst paths of each mode, are `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
 
