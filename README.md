@@ -59,7 +59,7 @@ Open:
 - The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
 - The flow reads hold at the capture SRAM data inputs up to 2.3 ps better than the sign-off (10.8 against 8.4 ps at the worst pin), because the two extract the same layout differently (`runs/r20_release.rst`). Every hold check passes at sign-off.
 - The bench runs take about 119 s together, against the sign-off's aim of 40 s, which makes the gate-level runs and mutants slow: `search16` alone needs 6.15 million cycles at the minimum sample spacing (68 s), and `detect` and `fade` 20 and 16 s (`doc/checks.rst`).
-- Five mutants survive within the sign-off's bars; `doc/checks.rst` gives the reason for each.
+- Four mutants survived the release run within the sign-off's bars, and a fifth, the capture SRAM enable stuck at 1, was set aside there by the sign-off's rule for a RAM's idle pins; `doc/checks.rst` gives the reason why no output shows each of the five.
 
 ## Releases
 
