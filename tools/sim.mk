@@ -4,6 +4,7 @@
 POWER_NETLIST ?= $(NCS_ROOT)/build/flow/final.v
 POWER_BUILD ?= $(NCS_ROOT)/build/power
 POWER_WORKLOADS := full_load measure idle
+POWER_PLUSARGS ?=
 
 .PHONY: power-activity
 power-activity: $(foreach workload,$(POWER_WORKLOADS),$(POWER_BUILD)/$(workload).saif)
@@ -16,4 +17,4 @@ $(POWER_BUILD)/files.f: $(POWER_NETLIST)
 POWER_RUN_measure := measure_load
 
 $(POWER_BUILD)/%.saif: $(POWER_BUILD)/files.f $(NCS_ROOT)/tb/ncs_tb.sv
-	cd $(NCS_ROOT) && tools/activity.sh $* $< $@ $(or $(POWER_RUN_$*),$*)
+	cd $(NCS_ROOT) && SIM_PLUSARGS="$(POWER_PLUSARGS)" tools/activity.sh $* $< $@ $(or $(POWER_RUN_$*),$*)
