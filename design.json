@@ -101,7 +101,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/ncs_func.sdc"
+      "constraints/ncs_func_1g2.sdc"
     ]
   },
   "goal": {
