@@ -17,11 +17,14 @@ module ncs_report_fifo (
   logic [2:0]  read_pointer;
   logic [3:0]  count;
   logic        write;
-  logic        read;
 
   logic [63:0] head;                // copy of the oldest word
   logic [63:0] head_stay;
   logic [63:0] head_advance;
+  logic [63:0] head_read;
+  logic [2:0]  read_pointer_read;
+  logic [3:0]  count_stay;
+  logic [3:0]  count_read;
 
   assign full = count[3];
   assign level = count;
@@ -29,14 +32,16 @@ module ncs_report_fifo (
   assign rpt_data = head;
 
   assign write = push;
-  assign read = rpt_valid & rpt_ready;
+  assign read_pointer_read = rpt_valid ? read_pointer + 3'd1 : read_pointer;
+  assign count_stay = count + {3'd0, write};
+  assign count_read = count + {3'd0, write} - {3'd0, rpt_valid};
 
   // CLOCK GATE
   logic gclk;
 
   ncs_clock_gate u_gate (
     .clk         (clk),
-    .enable      (reset | push | read),
+    .enable      (reset | push | rpt_valid),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -51,25 +56,22 @@ module ncs_report_fifo (
       if (write) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (read) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
-      count <= count + {3'd0, write} - {3'd0, read};
+      read_pointer <= rpt_ready ? read_pointer_read : read_pointer;
+      count <= rpt_ready ? count_read : count_stay;
     end
   end
 
   // OUTPUT REGISTER
   // The oldest word is kept in its own register, so that the port is driven
-  // from a flop and rpt_ready only selects between two prepared words.
+  // from a flop. rpt_ready arrives late in the cycle, so every register that
+  // it steers has both of its next values prepared, and rpt_ready is the last
+  // select in front of them.
   assign head_stay = (count == 4'd0) ? push_data : head;
   assign head_advance = (count == 4'd1) ? push_data : words[read_pointer + 3'd1];
+  assign head_read = rpt_valid ? head_advance : head_stay;
 
   always_ff @(posedge gclk) begin
-    if (read) begin
-      head <= head_advance;
-    end else begin
-      head <= head_stay;
-    end
+    head <= rpt_ready ? head_read : head_stay;
   end
 
   // PROTOCOL CHECK
