@@ -4,10 +4,12 @@ export DESIGN_NICKNAME = ncs
 export PLATFORM = asap7
 export NCS_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
 
-export SDC_FILE = $(NCS_ROOT)/constraints/ncs_func.sdc
-# The flow unsets SDC_FILE after synthesis, so later stages that read the
-# constraints again (port budgets after the tree) find them here.
-export NCS_FUNC_SDC = $(NCS_ROOT)/constraints/ncs_func.sdc
+# The layout closes at the 1.2 GHz grade (833 ps), which covers the 1.064 GHz
+# grade of ncs_func.sdc on the same files. The flow unsets SDC_FILE after
+# synthesis, so later stages that read the constraints again (port budgets
+# after the tree) find them in NCS_FUNC_SDC.
+export NCS_FUNC_SDC ?= $(NCS_ROOT)/constraints/ncs_func_1g2.sdc
+export SDC_FILE = $(NCS_FUNC_SDC)
 export NCS_SHIFT_SDC = $(NCS_ROOT)/constraints/ncs_shift.sdc
 
 # LIBRARIES

@@ -10,7 +10,7 @@ DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(NCS_ROOT)
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(NCS_ROOT)/design.json"))["files"]))')
 DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(NCS_ROOT)/design.json"))["macros"]))')
 
-FUNC_SDC := $(NCS_ROOT)/constraints/ncs_func.sdc
+FUNC_SDC := $(NCS_ROOT)/constraints/ncs_func_1g2.sdc
 SHIFT_SDC := $(NCS_ROOT)/constraints/ncs_shift.sdc
 
 # The platform's list is extended on the command line, since its own file
