@@ -3,7 +3,11 @@
 # times more than its RVT twin. Every Vt flavor has the same footprint, so a
 # logic cell with setup slack to spare takes its RVT twin without new wires.
 # Cells go in batches, most slack first, and a batch that brings the worst
-# setup slack below the floor is taken back. Clock cells stay as built.
+# setup slack below the floor, or the worst hold slack below the routed hold
+# margin, is taken back. An SLVT cell that cannot take its RVT twin then tries
+# its LVT twin, which leaks about a sixth as much at SS. Flops take part, since
+# an SLVT scan flop leaks 150 to 390 nW at SS, and hold is checked because a
+# flop's twin has its own hold time. Cells that drive the clock stay as built.
 set recovery_floor [expr {[info exists ::env(NCS_RECOVERY_FLOOR)] ? $::env(NCS_RECOVERY_FLOOR) : 10}]
 set recovery_batch 200
 
@@ -14,6 +18,8 @@ write_spef $recovery_spef
 read_spef $recovery_spef
 set start_slack [sta::worst_slack -max]
 set floor [expr {min($start_slack, $recovery_floor)}]
+set start_hold [sta::worst_slack -min]
+set ::hold_floor [expr {min($start_hold, $::env(NCS_ROUTED_HOLD_MARGIN))}]
 
 proc output_slack {inst} {
   set slack 1e9
@@ -28,31 +34,35 @@ proc output_slack {inst} {
   return $slack
 }
 
-set candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor]} {
-    continue
-  }
-  if {[$inst isDoNotTouch] || [string match ICG* $master] || [string match {*DECAP*} $master]} {
-    continue
-  }
-  set clock_cell 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set clock_cell 1
+# candidates PATTERN TWIN: logic cells whose master matches PATTERN, with
+# setup slack above the floor, each with the master it should take
+proc candidates {pattern twin floor} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp $pattern $master -> base]} {
+      continue
+    }
+    if {[$inst isDoNotTouch] || [string match ICG* $master] || [string match {*DECAP*} $master]} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack > $floor} {
+      lappend found [list $slack $inst ${base}$twin]
     }
   }
-  if {$clock_cell} {
-    continue
-  }
-  set slack [output_slack $inst]
-  if {$slack > $floor} {
-    lappend candidates [list $slack $inst ${base}R]
-  }
+  return [lsort -real -decreasing -index 0 $found]
 }
-set candidates [lsort -real -decreasing -index 0 $candidates]
 
 # A batch that fails is split in halves, down to single cells.
 proc try_batch {entries floor} {
@@ -63,7 +73,7 @@ proc try_batch {entries floor} {
     lappend undo [list $name [[$inst getMaster] getName]]
     replace_cell $name $twin
   }
-  if {[sta::worst_slack -max] >= $floor} {
+  if {[sta::worst_slack -max] >= $floor && [sta::worst_slack -min] >= $::hold_floor} {
     incr ::recovery_swapped [llength $entries]
     return
   }
@@ -79,9 +89,12 @@ proc try_batch {entries floor} {
   try_batch [lrange $entries $half end] $floor
 }
 
-set ::recovery_swapped 0
-set ::recovery_kept 0
-for {set first 0} {$first < [llength $candidates]} {incr first $recovery_batch} {
-  try_batch [lrange $candidates $first [expr {$first + $recovery_batch - 1}]] $floor
+foreach {pattern twin flavor} {{^(.*_ASAP7_75t_)(?:SL|L)$} R RVT {^(.*_ASAP7_75t_)SL$} L LVT} {
+  set ::recovery_swapped 0
+  set ::recovery_kept 0
+  set candidates [candidates $pattern $twin $floor]
+  for {set first 0} {$first < [llength $candidates]} {incr first $recovery_batch} {
+    try_batch [lrange $candidates $first [expr {$first + $recovery_batch - 1}]] $floor
+  }
+  puts "NCS leakage: $::recovery_swapped of [llength $candidates] cells took their $flavor twin, $::recovery_kept kept their flavor; worst setup slack [format %.1f [sta::worst_slack -max]] ps from [format %.1f $start_slack] ps, hold [format %.1f [sta::worst_slack -min]] ps from [format %.1f $start_hold] ps"
 }
-puts "NCS leakage: $::recovery_swapped of [llength $candidates] cells took their RVT twin, $::recovery_kept kept their flavor; worst setup slack [format %.1f [sta::worst_slack -max]] ps from [format %.1f $start_slack] ps"
