@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("readme")
 parser.add_argument("--report", required=True, help="report.json of the sign-off run")
 parser.add_argument("--logs", nargs="*", default=[], help="logs of the project's checks, with FIGURE lines")
+parser.add_argument("--column", type=int, default=2, help="the table's result column, counted from 0")
 parser.add_argument("--tolerance", type=float, default=2.0, help="percent")
 args = parser.parse_args()
 
@@ -34,14 +35,14 @@ for path in args.logs:
 claimed = {}
 for line in open(args.readme):
     cells = [cell.strip() for cell in line.strip().strip("|").split("|")]
-    if len(cells) < 5 or not re.fullmatch(r"`\w+`", cells[-1]):
+    if len(cells) <= args.column + 2 or not re.fullmatch(r"`\w+`", cells[-1]):
         continue
-    number = re.search(r"[-+]?\d[\d,]*\.?\d*", cells[2])
+    number = re.search(r"[-+]?\d[\d,]*\.?\d*", cells[args.column])
     if number:
         name = cells[-1].strip("`")
         value = float(number[0].replace(",", ""))
         # Slacks are given in ps in the table and in ns by the sign-off run.
-        if name.endswith("_ns") and re.search(r"\bps\b", cells[2]):
+        if name.endswith("_ns") and re.search(r"\bps\b", cells[args.column]):
             value /= 1000.0
         claimed[name] = value
 if not claimed:
