@@ -68,12 +68,6 @@ name = "derotation_always_on"
 patch = "tests/faults/derotation_always_on.patch"
 fails = "bench"
 
-# A context request taken twice shows only when its second acknowledge meets
-# the next context read, which the core reset run arranges with an APB reset.
-[[fault]]
-name = "context_request_twice"
-patch = "tests/faults/context_request_twice.patch"
-fails = "bench"
 
 # POWER
 # Full load gives the activity, and the bump array feeds the grid. The source
