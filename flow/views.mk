@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 VIEWS_TIMER ?= $(STA_EXE)
 VIEWS_THREADS ?= 4
 
-VIEWS_FILES = $(addprefix $(VIEWS_PATH),.gds .lef .v .max.spef .min.spef _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib _scan_chains.txt)
+VIEWS_FILES = $(addprefix $(VIEWS_PATH),.gds .lef .v .max.spef .min.spef _func.sdc _func_1g2.sdc _shift.sdc _ss.lib _tt.lib _ff.lib _scan_chains.txt)
 VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_TOP=$(VIEWS_NAME) VIEWS_MACROS="$(DESIGN_MACROS)" VIEWS_CORNER=SS
 
 # run_logged LOG COMMAND: runs the command into the log, and shows its end on a failure
@@ -116,7 +116,7 @@ $(VIEWS_LOGS)/check_gds.ok: $(VIEWS_PATH).gds $(VIEWS_PATH).v $(NCS_ROOT)/script
 	touch $@
 
 # Every session's log, writing and reading, is held to the expected warnings.
-$(VIEWS_LOGS)/read_back.ok: $(VIEWS_FILES) $(addprefix $(VIEWS_LOGS)/check_,abstract.ok func.ok shift.ok gds.ok) $(VIEWS_WARNINGS)
+$(VIEWS_LOGS)/read_back.ok: $(VIEWS_FILES) $(addprefix $(VIEWS_LOGS)/check_,abstract.ok func.ok func_1g2.ok shift.ok gds.ok) $(VIEWS_WARNINGS)
 	$(PYTHON) $(NCS_ROOT)/scripts/check_views.py logs $(wildcard $(VIEWS_LOGS)/*.log) \
 	  --expected $(VIEWS_WARNINGS)
 	touch $@
