@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). The lanes then moved from two input buffers to one buffer and a register of first-level sums, and that change got a read of its own, which added two cases (R3-6 and R3-7). The lag record of release 1.2 (R2-4) got a read with the requirements, the plan, the PSS section and the model, which added six cases (R4-1 to R4-6). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
+The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). The lanes then moved from two input buffers to one buffer and a register of first-level sums, and that change got a read of its own, which added two cases (R3-6 and R3-7). The lag record of release 1.2 (R2-4) got a read with the requirements, the plan, the PSS section and the model, which added six cases (R4-1 to R4-6). The speed grade of 1.2 GHz of release 1.3 got a read with the requirements, the plan, the report FIFO change, the layout change and the timing of r22 and r23, which added six cases (R5-1 to R5-6). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
 
 .. list-table::
    :header-rows: 1
@@ -156,4 +156,34 @@ The plan was reviewed before any design work by three reads that had only the re
      - low
      - The plan's memory table described ``u_metric`` as sums only.
      - It names the lag record in words 1,200 to 1,499.
+     - Text.
+   * - R5-1
+     - high
+     - The plan said that ``rpt_ready`` becomes the last select of the report FIFO. Synthesis folds the prepared values back into the enables of four clock gates on ``head`` and a select tree, so on r23 ``rpt_ready`` still passes eight stages, and the report group gained 38.2 ps from r22 to r23, as much as units whose RTL did not change.
+     - An A/B layout with the FIFO of release 1.2 and the layout change (r25): the ``rpt_ready`` group is the worst of r25 at +8.9 ps against +11.2 ps on r23, so the change gains 2.3 ps and is kept. The plan says that the layout change made the gain of all groups, and what the netlist does with the FIFO's selects.
+     - Sign-off slack at 833 ps of r23 and r25 (``scripts/failing_groups.py --after``).
+   * - R5-2
+     - high
+     - The plan gave the SSS magnitude crossing as one endpoint at -17.5 ps on r22 and +13.6 ps on r23. Six endpoints failed, the worst at -21.0 ps, and on r23 the crossing holds the worst path of the layout, +10.3 ps, of which about 64 ps are the crossing's buffers and wire.
+     - Figures corrected. The floorplan stays: the next worst endpoints outside the crossing are at +10.8 ps (``fe_valid``) and +11.2 ps (``rpt_ready``) on r23, so a guide that took the whole crossing away would raise the layout's margin by less than 1 ps.
+     - Sign-off slack of r22, r23 and the closing layout, restricted to the magnitude registers' paths.
+   * - R5-3
+     - high
+     - The plan claimed every target at the new clock, but power, the shares and the IR drop of the new layout had not been measured at either grade, and it gave the shares' direction wrongly: leakage does not scale with the clock, so every share falls at 1.2 GHz.
+     - Measured at both grades on r23: the ``measure`` share at 1.064 GHz rose to 45.1% against 45%, through 873 SLVT scan flops that the leakage recovery never touched. The recovery now takes flops too, under a hold check (r26). The plan and the integration notes give power, shares and IR per rail at both grades, and the chip's share of the IR limit at the 1.2 GHz grade.
+     - ``scripts/power_share.py`` and the sign-off's power and IR checks at both grades on the closing layout.
+   * - R5-4
+     - low
+     - The FIFO's clock gate now opens on a valid word, so its clock runs in every cycle in which a word waits for ``rpt_ready``, about 81 uW at 1.064 GHz and 91 uW at 1.2 GHz, which the plan booked as none.
+     - The plan gives the figure. No power workload holds ``rpt_ready`` low, and gating on the read again would put ``rpt_ready`` back on the gate's enable, whose clock arrives ahead of the registers'.
+     - Text, with the vectorless estimate of the gated branch on r23.
+   * - R5-5
+     - low
+     - The hand-off views held the 940 ps constraints only, and ``doc/interface.rst`` gave only the 940 ps clock and the sample spacing of 554 or 555 cycles.
+     - ``make views`` writes and reads back ``ncs_top_func_1g2.sdc`` too. The interface gives both clocks and the spacing at 1.2 GHz (625 cycles).
+     - ``make views`` on the closing layout.
+   * - R5-6
+     - low
+     - The plan gave 32,015 endpoints where the sign-off counts 31,899, and said that ``rpt_ready`` steered both pointers, where it never reached the write pointer.
+     - Text corrected.
      - Text.

@@ -24,7 +24,7 @@ All budgets count from the mean clock arrival at the registers, because the fron
      -
      - east, middle
      -
-     - core clock, 940 ps
+     - core clock, 940 ps at the 1.064 GHz grade and 833 ps at the 1.2 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -129,7 +129,7 @@ Every data input is driven by ``BUFx4_ASAP7_75t_R``, the clocks by ``BUFx8_ASAP7
 Front end
 ---------
 
-A sample is taken in every cycle with ``fe_valid`` high. Samples must be at least 40 cycles apart (the real rate is one in 554 or 555 cycles), because the PSS correlator evaluates one lag per decimated sample. A closer sample is a protocol error that the RTL asserts against. Sample times count the samples taken since the core reset, modulo 2^24, and every timing in a report is in these units.
+A sample is taken in every cycle with ``fe_valid`` high. Samples must be at least 40 cycles apart (the real rate is one in 554 or 555 cycles at 1.064 GHz and one in 625 at 1.2 GHz), because the PSS correlator evaluates one lag per decimated sample. A closer sample is a protocol error that the RTL asserts against. Sample times count the samples taken since the core reset, modulo 2^24, and every timing in a report is in these units.
 
 Report stream
 -------------

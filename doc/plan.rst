@@ -1,7 +1,7 @@
 Neighbor-cell search engine
 ===========================
 
-The engine finds and measures LTE neighbor cells for an LTE-M modem. It watches the 1.92 Msps baseband stream, searches it for the three PSS roots, captures two subframes around each candidate, transforms the PSS, SSS and CRS symbols with a 128-point FFT, tests all 1,008 SSS hypotheses in a lane array, measures RSRP and RSRQ of known cells, and reports on a 64-bit stream. It is one flat block, ``ncs_top``, in ASAP7 at 1.064 GHz (940 ps).
+The engine finds and measures LTE neighbor cells for an LTE-M modem. It watches the 1.92 Msps baseband stream, searches it for the three PSS roots, captures two subframes around each candidate, transforms the PSS, SSS and CRS symbols with a 128-point FFT, tests all 1,008 SSS hypotheses in a lane array, measures RSRP and RSRQ of known cells, and reports on a 64-bit stream. It is one flat block, ``ncs_top``, in ASAP7 at 1.064 GHz (940 ps), with a second speed grade at 1.2 GHz (833 ps) on the same layout.
 
 The engine idles most of its life, so every unit sits behind its own clock gate and every SRAM is enabled only in a cycle that reads or writes it.
 
@@ -20,7 +20,7 @@ Clocks, resets and modes
      - Use
    * - ``clk``
      - ``clk``
-     - 0.940 ns
+     - 0.940 ns (0.833 ns at 1.2 GHz)
      - 5.0 ns
      - core, every unit and SRAM
    * - ``pclk``
@@ -164,6 +164,244 @@ We chose the lag record. It costs 375 cells and no flop, against 700 to 2,000 ce
 
 The rule keeps the lag of a half-frame only when its term, times the number of earlier half-frames, is at least the stored sum. A cell that fades in the last half-frame keeps the lag of a strong one, and a steady cell follows its latest half-frame that is not below its mean. With N = 1 the result is exactly that of release 1.1. The arithmetic, the word layout and the schedule are in the PSS section.
 
+Speed grade of 1.2 GHz
+----------------------
+
+Release 1.3 adds a second speed grade, 1.2 GHz (833 ps), on the same die and the same layout, for a modem whose front end and DSP run on a faster tree. Every other figure above holds unchanged at that clock: the port budgets in ps (420 ps in, 375 ps out, 4.5 ns on APB), uncertainty, insertion delay and skew, static IR at 1.25 times full load, the SLVT and gating shares, the ``idle`` and ``measure`` shares, the SSS symbol time in cycles, routing on M1 to M7, scan at 200 MHz in 16 chains. The layout closes at 833 ps (``constraints/ncs_func_1g2.sdc``), and the sign-off times the same files at both grades: ``signoff/ncs.toml`` with ``constraints/ncs_func.sdc`` at 940 ps and ``signoff/ncs_1g2.toml`` with ``constraints/ncs_func_1g2.sdc`` at 833 ps. Every constraint of the 940 ps grade is as loose as or looser than its 833 ps form, so timing closed at 833 ps covers both. The bench runs each grade at its own clock, and its outputs are the same at both.
+
+No cycle count changes, so each job takes 11.3% less time at 1.2 GHz. Dynamic power rises with the clock and leakage does not, so each workload's standard-cell power rises by somewhat less than 12.8%, its energy falls a little, and every share falls at the faster clock, since leakage weighs more in ``idle`` and ``measure`` than in ``full_load``. The grade that decides the shares is therefore 1.064 GHz.
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+We laid out the RTL of release 1.2 with the flow unchanged but for the clock (r22) and timed it with the sign-off at 833 ps: 1,208 of its 31,899 endpoints miss, by 27.0 ps at worst and 15.6 ns in all. The table groups them by unit and cause (``scripts/failing_groups.py``). The cause comes from the worst path of each endpoint on the same layout with ideal clocks and estimated wires (``scripts/path_groups.tcl``): a port at either end, a wire of 15 ps or more or 40 ps of wire in all, a net of 24 loads or more, and otherwise the depth of the logic. An endpoint that meets there fails on the clock tree and the extracted wires. The last column is the worst slack of the same endpoints on the closing layout r26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cause
+     - Endpoints
+     - WNS (ps)
+     - TNS (ps)
+     - r26 (ps)
+   * - ``u_report``
+     - port budget
+     - 47
+     - -27.0
+     - -542
+     - +10.3
+   * - ``u_crs``
+     - logic depth
+     - 51
+     - -27.0
+     - -845
+     - +11.0
+   * - ``u_fft``
+     - logic depth
+     - 281
+     - -26.1
+     - -4,704
+     - +11.1
+   * - ``u_sss``
+     - logic depth
+     - 106
+     - -25.9
+     - -1,534
+     - +11.2
+   * - ``u_pss``
+     - logic depth
+     - 82
+     - -25.7
+     - -1,170
+     - +11.9
+   * - ``u_capture``
+     - logic depth
+     - 31
+     - -25.5
+     - -464
+     - +13.0
+   * - ``u_pss``
+     - fanout
+     - 11
+     - -25.3
+     - -117
+     - +13.8
+   * - ``u_sched``
+     - logic depth
+     - 25
+     - -24.0
+     - -390
+     - +13.7
+   * - ``u_sss``
+     - wire
+     - 23
+     - -23.8
+     - -379
+     - +13.2
+   * - ``u_fft``
+     - wire
+     - 52
+     - -23.8
+     - -811
+     - +11.6
+   * - ``u_capture``
+     - clock, wires
+     - 14
+     - -22.7
+     - -218
+     - +15.0
+   * - ``u_fft``
+     - clock, wires
+     - 165
+     - -22.7
+     - -1,644
+     - +10.9
+   * - ``top``
+     - clock, wires
+     - 17
+     - -21.9
+     - -228
+     - +14.5
+   * - ``u_fft``
+     - fanout
+     - 4
+     - -21.5
+     - -58
+     - +13.1
+   * - ``u_capture``
+     - port budget
+     - 6
+     - -21.3
+     - -77
+     - +13.5
+   * - ``u_sched``
+     - clock, wires
+     - 39
+     - -20.0
+     - -310
+     - +15.0
+   * - ``u_sched``
+     - fanout
+     - 1
+     - -19.2
+     - -19
+     - +19.5
+   * - ``u_crs``
+     - fanout
+     - 48
+     - -18.8
+     - -476
+     - +20.2
+   * - ``u_pss``
+     - clock, wires
+     - 53
+     - -18.2
+     - -349
+     - +14.0
+   * - ``u_sss``
+     - fanout
+     - 2
+     - -17.3
+     - -29
+     - +14.2
+   * - ``u_crs``
+     - clock, wires
+     - 138
+     - -15.9
+     - -1,188
+     - +11.7
+   * - ``u_capture``
+     - wire
+     - 2
+     - -15.4
+     - -28
+     - +32.4
+   * - ``u_pss``
+     - wire
+     - 7
+     - -9.9
+     - -50
+     - +30.0
+   * - ``u_sss``
+     - clock, wires
+     - 3
+     - -7.8
+     - -11
+     - +21.4
+
+The worst group is the report stream. ``rpt_ready`` arrives 420 ps after the clock, which leaves it 385 ps at 833 ps, and it steered the read enable, the head register's select, the read pointer, the count and the enable of the FIFO's clock gate, eight stages with a fanout of 32. The other 1,161 endpoints lie between -27 ps and 0 in every unit, in multipliers, squarers and adders of 21 to 35 stages, in wires and in fanout. So many ends at nearly one slack is the mark of a repair that stopped at its target rather than of one long path. The layout times ``scan_en`` free, with the scan ports' 40% of the period as its input delay. At 833 ps its tree into the clock gates' and flops' test pins missed by up to 439 ps after the clock tree was built. The repair of that stage spent itself there (24,642 cells resized, 3,583 buffers added) and ended with 396 endpoints failing, so the real paths were left to the repair at global route. That repair brought them to zero on estimated wires, and detailed routing read them 25 to 30 ps lower.
+
+The two splits of the unit placement (``doc/integration.rst``) take part as follows. The FFT lane inputs across the capture row, the endpoints of ``u_fft.u_lane0`` and ``u_lane1`` whose worst path starts at the capture ring's read data, the FFT's read data or a tag or ring select, missed at 14 endpoints by -23.6 ps at worst (-213 ps in all) and meet on r23 with +13.9 ps. The SSS magnitude crossing, the paths from the magnitude registers of metric stage 3 into the squarer, missed at 6 endpoints by -21.0 ps at worst (-81 ps in all). On r23 it holds the worst path of the layout, +10.3 ps, of which about 64 ps are the crossing's buffers and wire.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Flops
+     - Cycles
+     - Power (estimate)
+   * - Layout: ``scan_en`` is timed from the mean clock arrival with no input delay, one core period, in place of 40% of the period (``flow/scan_enable.tcl``). The functional sign-off mode holds ``scan_en`` at 0, and the shift mode gives its paths 3 ns at 200 MHz.
+     - no RTL cell. The layout's repair at the tree resized 2 cells in place of 24,642.
+     - 0
+     - 0
+     - none of its own
+   * - Report FIFO: every register that ``rpt_ready`` steers has both next values prepared, and ``rpt_ready`` is the last select in front of it. The FIFO's clock gate opens on a valid word instead of a read (``rtl/ncs_report_fifo.sv``).
+     - +2 (1,133 to 1,135 by synthesis of the unit)
+     - 0
+     - 0: ``rpt_valid`` and ``rpt_data`` move in the same cycles as before
+     - none in the power workloads, whose consumer is always ready. The FIFO's clock now runs in every cycle in which a word waits for ``rpt_ready``, about 81 uW at 1.064 GHz and 91 uW at 1.2 GHz (vectorless, r23).
+   * - Leakage recovery: flops take part, and an SLVT cell that cannot take its RVT twin tries its LVT twin, under the setup floor and the routed hold margin (``flow/leakage_recovery.tcl``).
+     - layout only: on r26, 889 more cells (flops) take RVT and 734 take LVT
+     - 0
+     - 0
+     - ``measure`` at 1.064 GHz 4.100 to 3.910 mW, ``full_load`` 9.100 to 8.890 mW, ``idle`` 1.134 to 0.994 mW (measured, r23 against r26)
+
+The layout change carries the gain. From r22 to r23 every group gained 36 to 39 ps, the report group among them. An A/B layout with the FIFO of release 1.2 and the layout change (r25) shows what the FIFO change adds: there the ``rpt_ready`` group is the worst of the layout at +8.9 ps, against +11.2 ps on r23, so it gains 2.3 ps. It gains no more because synthesis turns the prepared values back into the enables of four clock gates on the head register and a select tree, so ``rpt_ready`` still passes eight stages in the netlist. Keeping ``rpt_ready`` off the FIFO's own gate costs the idle power above while a word waits.
+
+Closing at 833 ps moved the ``measure`` share at 1.064 GHz to 45.1% on r23 (4.100 of 9.100 mW), over its limit, with ``idle`` at 12.5%. Against r20 at 940 ps, sequential leakage rose from 0.17 to 0.30 mW and combinational leakage from 0.33 to 0.43 mW in ``idle``. The repair had made 873 scan flops SLVT (366 on r20), which leak 150 to 390 nW each at SS, and the leakage recovery skipped every flop, because it took a cell with a clock pin for a clock cell. It now skips only cells that drive a clock net, checks hold as well as setup after each batch, and tries LVT where RVT does not fit. On r26 400 SLVT flops remain, and ``measure`` reads 44.0% at 1.064 GHz.
+
+Each change keeps the flop count, 15,064 registers by synthesis, so every core chain stays under 1,000 flops. The floorplan does not change. The FFT lane inputs meet with the margin of the other units. The SSS crossing sets the worst path of r23, but the next worst endpoints outside it are at +10.8 ps (``fe_valid``) and +11.2 ps (``rpt_ready``), so a guide that took the whole crossing away would raise the layout's margin by less than 1 ps, against the risk of a new floorplan for both grades.
+
+Results at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the closing layout r26, with the sign-off's slack, power and IR checks of each grade and the project's power-share script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.064 GHz
+     - 1.2 GHz
+   * - setup at SS, ``func``
+     - +98.7 ps
+     - +10.1 ps
+   * - hold at FF
+     - +5.8 ps
+     - +5.8 ps
+   * - ``full_load``, standard cells
+     - 8.890 mW
+     - 9.960 mW
+   * - ``measure``, standard cells, share
+     - 3.910 mW, 44.0%
+     - 4.340 mW, 43.6%
+   * - ``idle``, standard cells, share
+     - 0.994 mW, 11.2%
+     - 1.029 mW, 10.3%
+   * - power at full load as the sign-off counts it (estimate)
+     - 61.5 mW
+     - 64.9 mW
+   * - static IR at full load, VDD and VSS
+     - 2.06%, 1.66%
+     - 2.18%, 1.76%
+
+Full-load standard-cell power rises 12.0% with the clock, less than the clock's 12.8%, and every share falls at 1.2 GHz, as leakage does not scale. The 1.064 GHz grade therefore sets the ``measure`` share, 1.0 point under its limit against 2.3 points on r20, and the 1.2 GHz grade sets the IR drop.
+
 Test
 ----
 
@@ -199,6 +437,8 @@ Changes after freeze, each with the report that asked for it:
      - Same report: the derotation ran for every sample, in 35% of the cycles of both windows (0.20 mW), with no capture and no search running.
    * - The PSS correlator keeps a lag record for every position and root in unused words of its metric SRAM, and the peak finder takes the recorded lag in place of the last half-frame's (``rtl/ncs_pss.sv``, ``model/ncs_model/pss.py``, plan in "Timing of a fading cell" above).
      - Design review R2-4: a weak cell that fades in the last half-frame of a search was timed up to 6 samples off, which the bench case ``fade`` shows on release 1.1.
+   * - The report FIFO prepares both next values of every register that ``rpt_ready`` steers, so that ``rpt_ready`` is their last select, and its clock gate opens on a valid word (``rtl/ncs_report_fifo.sv``).
+     - Sign-off of r22, the RTL of release 1.2 laid out at 833 ps: the worst endpoint was ``rpt_ready`` into the FIFO's count, -27.0 ps, with 47 endpoints behind the same port (plan, "Speed grade of 1.2 GHz").
 
 The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze, 57.4% after repair and the tree on the closing layout of release 1.0 (r13), 57.3% on that of release 1.1 (r18), and 57.5% on that of release 1.2 (r20), spare cells included. The layout check in CI holds the core to the frozen size and reports that share.
 
