@@ -242,6 +242,10 @@ Caught by added tests
 
 Both tests depend on cycle timing. The marked sample is sent a fixed number of ``clk`` cycles after the ``pclk`` edge that starts the command's transfer, and the core reset is released a fixed number of cycles after a ``pclk`` edge. The search test catches its mutant when the sample is taken 1 to 9 cycles before the command reaches the scheduler, and the reset test when the release falls in a window of 7 cycles. Both cases sit in the middle of their windows. A change of the bench's APB timing or of the handshake latency can move a window away, which the two faults then report.
 
+The 1.2 GHz grade runs the same bench with ``clk`` at 833 ps and ``pclk`` unchanged, which moves every ``clk`` count that follows a ``pclk`` edge. The search test still catches its mutant at 833 ps (the fault ``derotation_always_on`` fails the bench at both grades). The reset test does not: at 833 ps no bench item fails with ``context_request_twice`` planted, so that fault is planted at the 1.064 GHz grade only (``signoff/ncs.toml``), and at 1.2 GHz the mutant is caught by no run. The bench is held fixed for release 1.3, so no case was moved to catch it at both clocks.
+
+On the RTL of release 1.3 the mutant check at 1.064 GHz catches 29 of 30 over all modules and 18 of 20 in control logic, with three survivors listed below: the PSS bit 0 of ``LAST_READ`` (draw 1), the SSS lane condition ``seq_run && seq_odd`` inverted (draw 96) and the FFT last-stage gate enable stuck at 1 (draw 106). The report FIFO change (``doc/plan.rst``, "Speed grade of 1.2 GHz") made no new survivor. The APB unit bench, which drives the report stream, passes unchanged on the new FIFO, and no other unit bench changed. The mutant check at 833 ps runs in the release run of ``make signoff``.
+
 Survivors
 ~~~~~~~~~
 

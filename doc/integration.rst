@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ncs_top`` is delivered as a flat hard macro of 168.048 x 251.100 um in ASAP7, with one core clock at 940 ps, an asynchronous APB clock, eleven SRAMs and full scan. Its ports and their protocols are specified in ``doc/interface.rst``. The figures below come from layout run r18.
+``ncs_top`` is delivered as a flat hard macro of 168.048 x 251.100 um in ASAP7, with one core clock at 940 ps (1.064 GHz grade) or 833 ps (1.2 GHz grade) on the same layout, an asynchronous APB clock, eleven SRAMs and full scan. Its ports and their protocols are specified in ``doc/interface.rst``. The figures below come from layout run r18 where no other run is named. The closing layout of release 1.3 is r26, closed at 833 ps.
 
 Views
 -----
@@ -31,8 +31,8 @@ Views
      - parasitics, one extraction for every corner
      - ``extract_parasitics``, copied to the min file
      - timer with the netlist
-   * - ``ncs_top_func.sdc``, ``ncs_top_shift.sdc``
-     - constraints of each mode
+   * - ``ncs_top_func.sdc``, ``ncs_top_func_1g2.sdc``, ``ncs_top_shift.sdc``
+     - constraints of each mode, the functional mode at each grade
      - ``write_sdc``
      - timer with the netlist and SPEF, with a clean ``check_setup``
    * - ``ncs_top_ss.lib``, ``ncs_top_tt.lib``, ``ncs_top_ff.lib``
@@ -95,7 +95,7 @@ Clocks
      - Registers
    * - ``clk``
      - middle of the east edge, M4
-     - 940 ps
+     - 940 ps, or 833 ps at 1.2 GHz
      - 5 ns
      - core, all SRAMs, chains 0 to 14
    * - ``pclk``
@@ -230,7 +230,7 @@ The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8
 
 The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
 
-The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. The sign-off on r20 read 2.07% on VDD and 1.66% on VSS at its full-load power of 61.4 mW, so 2.59% and 2.08% at 1.25 times full load. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.59 of the 3% on VDD and 2.08 on VSS, and the chip's drop to the bumps must fit in the remaining 0.41% (2.6 mV) on VDD and 0.92% (5.8 mV) on VSS, because the drops of the levels add.
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. On r26 the sign-off read 2.06% on VDD and 1.66% on VSS at the 1.064 GHz grade's full-load power of 61.5 mW, and 2.18% and 1.76% at the 1.2 GHz grade's 64.9 mW, so 2.73% and 2.20% at 1.25 times full load at 1.2 GHz, the larger of the two grades. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.73 of the 3% on VDD and 2.20 on VSS at the 1.2 GHz grade (2.57 and 2.07 at 1.064 GHz), and the chip's drop to the bumps must fit in the remaining 0.27% (1.7 mV) on VDD and 0.80% (5.0 mV) on VSS, because the drops of the levels add.
 
 Routing
 -------
@@ -401,8 +401,8 @@ Estimates
 Open items and known weaknesses
 -------------------------------
 
-- On r20, the closing layout of release 1.2, the sign-off's size, timing, clock, electrical, power and IR checks pass, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 42.7% of ``full_load`` against 45% (3.750 of 8.780 mW, ``scripts/power_share.py``). ``README.md`` gives every target against its result.
+- On r26, the closing layout of release 1.3, the sign-off's size, timing, clock, electrical, power and IR checks pass at both grades, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 44.0% of ``full_load`` at 1.064 GHz against 45% (3.910 of 8.890 mW, ``scripts/power_share.py``) and 43.6% at 1.2 GHz. ``README.md`` gives every target against its result.
 - The SRAMs have typical timing views only, so their paths are estimates at every corner (see Estimates).
-- Hold slack at FF is +7.8 ps inside the block in both modes, worst at the APB write data input ``apb_pwdata[13]``, and +8.4 ps at the worst SRAM data input ``u_capture.g_ring[0].u_ring.u_ram/wd_in[119]``. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
-- The flow's own extraction reads hold at the capture SRAM data inputs 0.9 to 2.3 ps better than the sign-off's (``runs/r20_release.rst``).
+- Hold slack at FF on r26 is +5.8 ps in both modes, worst at the SRAM data input ``u_capture.g_ring[1].u_ring.u_ram/wd_in[94]``. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
+- The flow's own extraction reads hold at the capture SRAM data inputs 0.1 to 5.9 ps better than the sign-off's on r26, 3.4 ps at the worst pin (``runs/r22_speed_grade.rst``).
 - A PSS lag is still chosen per half-frame on the 2-sample grid of the decimated correlation, and for a cell near the noise in every half-frame it can still be up to 6 samples off (``doc/plan.rst``, Known weaknesses).

@@ -282,6 +282,51 @@ cells).
      - 3 tracks
      - 0
      - 41,296 um2, 57.5%
+   * - r22
+     - 60,099 cells by synthesis at 833 ps, the RTL of 1.2 (``283fdd3``)
+     - routed at 833 ps with the flow of 1.2, sign-off slack at 833 ps: 1,208 endpoints miss (``r22_speed_grade.rst``)
+     - -27.0
+     - -15,640
+     - not run
+     - 7 tracks
+     - 0
+     - 41,296 um2, 58%
+   * - r23
+     - 58,721 cells, report FIFO with ``rpt_ready`` as the last select (``d2f7967``)
+     - routed at 833 ps with ``scan_en`` held to one core period in the layout; sign-off slack, electrical, clock, power and IR checks at both grades; ``measure`` share 45.1% at 1.064 GHz (``r22_speed_grade.rst``)
+     - +10.3 (833 ps), +108.6 (940 ps)
+     - 0
+     - +5.8
+     - 0 tracks
+     - 0
+     - 41,296 um2, 57%
+   * - r24
+     - as r23
+     - r23 from the final stage, SLVT cells that keep their flavor try their LVT twin: 591 of 4,230 took it, ``measure`` 44.9%; dropped for r26
+     - +8.0 (flow)
+     - 0
+     - not run
+     - 0 tracks
+     - 0
+     - 41,296 um2, 57%
+   * - r25
+     - the FIFO of 1.2 with the layout of r24, an A/B run for the FIFO change
+     - routed at 833 ps, sign-off slack at 833 ps: the ``rpt_ready`` group is the worst at +8.9 ps, against +11.2 ps on r23
+     - +8.9
+     - 0
+     - +7.5
+     - not recorded
+     - 0
+     - 41,296 um2, 57%
+   * - r26
+     - as r23, 58,710 cells by sign-off's count (``8637ac5``)
+     - r23 from the final stage, with flops in the leakage recovery under a hold check; closing layout of release 1.3 (``r22_speed_grade.rst``)
+     - +10.1 (833 ps)
+     - 0
+     - +5.8
+     - 0 tracks
+     - 0
+     - 41,296 um2, 57%
 
 Records:
 
@@ -319,14 +364,17 @@ Records:
 - ``r20_release.rst``: the closing layout of 1.2, the chain fix of r19, the
   hold gap between the flow's and the sign-off's extraction at the SRAM data
   inputs, the worst paths of each mode and the release run.
+- ``r22_speed_grade.rst``: the RTL of 1.2 laid out at 833 ps, the cause of
+  its failing endpoints, the closing layout r26 of 1.3 at both grades, and
+  the hold gap at the SRAM data inputs on r26.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
 frozen outline; r08 was the database of the first recorded whole sign-off, and
 r10 that of the second. r13 was the closing layout of release 1.0, and its
 power and IR drop by workload are in ``r13_workloads.rst``. r18 is the closing
-layout of release 1.1, and r20 that of release 1.2, the database of the
-current whole sign-off and of ``runs/signoff.csv``. ``ci_lanes.rst`` records the timing of the CI stages.
+layout of release 1.1, r20 that of release 1.2, and r26 that of release 1.3,
+closed at 833 ps and signed off at both speed grades. ``ci_lanes.rst`` records the timing of the CI stages.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers
