@@ -1,65 +1,67 @@
 # Kiskadee-NCS: neighbor-cell search and measurement engine
 
-`ncs_top` is the neighbor-cell search and measurement engine of an LTE-M modem. It searches the 1.92 Msps baseband stream for the three PSS roots, detects the cell identity of each candidate from its SSS with a 24-lane correlator array, measures RSRP, RSSI and RSRQ on the CRS, and reports on a 64-bit valid/ready stream with an interrupt. It is one flat block in ASAP7 at 1.064 GHz (940 ps) with eleven SRAMs, full scan in 16 chains, and up to three levels of clock gating: two levels in the RTL, and one gate from synthesis for every register group with a shared enable.
+`ncs_top` is the neighbor-cell search and measurement engine of an LTE-M modem. It searches the 1.92 Msps baseband stream for the three PSS roots, detects the cell identity of each candidate from its SSS with a 24-lane correlator array, measures RSRP, RSSI and RSRQ on the CRS, and reports on a 64-bit valid/ready stream with an interrupt. It is one flat block in ASAP7 with two speed grades on one layout, 1.064 GHz (940 ps) and 1.2 GHz (833 ps), with eleven SRAMs, full scan in 16 chains, and up to three levels of clock gating: two levels in the RTL, and one gate from synthesis for every register group with a shared enable.
 
 ![Routed block, cells colored by unit](runs/ncs_units.png)
 
-The picture is drawn from the closing layout r20 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups.
+The picture is drawn from the closing layout r26 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups. Each unit sits by the memories it reads and writes: the PSS correlator by its metric SRAM on the west edge, the FFT around its work memory, the scheduler under its context SRAM, and the SSS metric path under the four metric SRAMs. The SSS lane array and the FFT's radix-8 lanes are the exceptions, placed by the data they take in (`doc/integration.rst`, Unit placement).
 
 ## Targets and results
 
-Every figure comes from the run and commit named in its row: the sign-off's slack, electrical, clock, size, power and IR checks and the project's own checks on the closing layout r20 of release 1.2, built from commit `9eeedca`. The release run below rebuilds that layout from a clean checkout and runs the whole sign-off with `--record` (`runs/signoff.csv`), and `make signoff` compares this table with it. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares.
+Every figure comes from the run and commit named in its row, on the closing layout r26 of release 1.3, built from commit `8637ac5` and closed at 833 ps: the sign-off's slack, electrical, clock, size, power and IR checks of each grade (`signoff/ncs.toml` at 1.064 GHz, `signoff/ncs_1g2.toml` at 1.2 GHz) and the project's own checks at each grade. Release 1.2 (r20) read these at 1.064 GHz: setup +12.0 ps, hold +7.8 ps, insertion 317.7 ps, skew 40.8 ps, IR 2.07% and 1.66%, `idle` 9.8%, `measure` 42.7%, SLVT 4.4%. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares, in each grade's column.
 
-| Target | Limit | Result | Run | Commit | Figure |
-|---|---|---|---|---|---|
-| Setup slack at SS, both modes, with OCV | >= 0 | +12.0 ps | sign-off on r20 | `9eeedca` | `setup_slack_ns` |
-| Hold slack at FF, both modes | >= 0 | +7.8 ps | sign-off on r20 | `9eeedca` | `hold_slack_ns` |
-| Clock insertion delay at SS, every register and SRAM | 350 ps | 317.7 ps | `scripts/clock_insertion.tcl` on r20 | `9eeedca` | `clock_insertion_ps` |
-| Clock skew at SS | 80 ps | 40.8 ps | `scripts/clock_insertion.tcl` on r20 | `9eeedca` | `clock_skew_ps` |
-| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 2.07% (VDD), 1.66% (VSS) | sign-off on r20 | `9eeedca` | `ir_drop_pct` |
-| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 61.4 mW, of which 8.67 mW standard cells | sign-off on r20 | `9eeedca` | `power_mw` |
-| Power at full load by the specification's SRAM assumption (estimate) | reported | 38.8 mW (8.67 mW standard cells, 10 of 11 SRAMs enabled) | `make workload-reports` on r20 | `9eeedca` | |
-| Idle standard-cell power, share of full load | 15% | 9.8% (0.863 of 8.780 mW) | `scripts/power_share.py` on r20 | `9eeedca` | `idle_power_pct` |
-| Measure standard-cell power, share of full load | 45% | 42.7% (3.750 of 8.780 mW) | `scripts/power_share.py` on r20 | `9eeedca` | `measure_power_pct` |
-| FFT busy over the full-load window | reported | 81.5% | `scripts/power_share.py` on r20 | `9eeedca` | `full_load_fft_busy_pct` |
-| SLVT share of cells | 35% | 4.4% | `scripts/vt_share.py` on the r20 final netlist | `9eeedca` | `slvt_cell_pct` |
-| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | `scripts/gated_flops.py` on r20 | `9eeedca` | `gated_flop_pct` |
-| Scan chains that shift a pattern through | 16 | 16 | `scripts/scan_shift.py` on r20 | `9eeedca` | `scan_chains_flushed` |
-| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | sign-off on r20 | `9eeedca` | `die_area_um2` |
-| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r20 netlist fills 57.5% of the frozen core after repair, the tree and the spares | flow, r20 | `9eeedca` | |
-| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 58,767 at 24 lanes | sign-off on r20 | `9eeedca` | `synth_cells` |
-| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | bench `full_load` | `9eeedca` | `bench_sss_symbol_cycles` |
-| Router violations, DRC, LVS | none | none, pass, pass | flow on r20; release run | `9eeedca` | |
-| Gate-level bench runs, synthesized and final netlist, four starts | all pass | 24 of 24 items | release run | `9eeedca` | |
+| Target | Limit | 1.064 GHz | 1.2 GHz | Run | Commit | Figure |
+|---|---|---|---|---|---|---|
+| Setup slack at SS, both modes, with OCV | >= 0 | +98.7 ps | +10.1 ps | sign-off on r26 | `8637ac5` | `setup_slack_ns` |
+| Hold slack at FF, both modes | >= 0 | +5.8 ps | +5.8 ps | sign-off on r26 | `8637ac5` | `hold_slack_ns` |
+| Clock insertion delay at SS, every register and SRAM | 350 ps | 312.6 ps | 312.6 ps | `scripts/clock_insertion.tcl` on r26 | `8637ac5` | `clock_insertion_ps` |
+| Clock skew at SS | 80 ps | 39.5 ps | 39.5 ps | `scripts/clock_insertion.tcl` on r26 | `8637ac5` | `clock_skew_ps` |
+| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 2.06% (VDD), 1.66% (VSS) | 2.18% (VDD), 1.76% (VSS) | sign-off on r26 | `8637ac5` | `ir_drop_pct` |
+| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 61.5 mW | 64.9 mW | sign-off on r26 | `8637ac5` | `power_mw` |
+| Idle standard-cell power, share of full load | 15% | 11.2% (0.994 of 8.890 mW) | 10.3% (1.029 of 9.960 mW) | `scripts/power_share.py` on r26 | `8637ac5` | `idle_power_pct` |
+| Measure standard-cell power, share of full load | 45% | 44.0% (3.910 of 8.890 mW) | 43.6% (4.340 of 9.960 mW) | `scripts/power_share.py` on r26 | `8637ac5` | `measure_power_pct` |
+| FFT busy over the full-load window | reported | 81.5% | 81.5% | `scripts/power_share.py` on r26 | `8637ac5` | `full_load_fft_busy_pct` |
+| SLVT share of cells | 35% | 6.0% | 6.0% | `scripts/vt_share.py` on the r26 final netlist | `8637ac5` | `slvt_cell_pct` |
+| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | 99.5% | `scripts/gated_flops.py` on r26 | `8637ac5` | `gated_flop_pct` |
+| Scan chains that shift a pattern through | 16 | 16 | 16 | `scripts/scan_shift.py` on r26 | `8637ac5` | `scan_chains_flushed` |
+| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | 42,197 um2 | sign-off on r26 | `8637ac5` | `die_area_um2` |
+| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r26 netlist fills 57% of the frozen core after repair, the tree and the spares | same layout | flow, r26 | `8637ac5` | |
+| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 58,710 at 24 lanes | 58,710 | sign-off on r26 | `8637ac5` | `synth_cells` |
+| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `8637ac5` | `bench_sss_symbol_cycles` |
+| Router violations | none | none | same layout | flow on r26 | `8637ac5` | |
+| DRC, LVS, gate-level runs, faults | pass | not yet run on r26 | not yet run on r26 | release run of `make signoff` | | |
 
-Power, window and energy of each workload, beside release 1.1 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`):
+Power, window and energy of each workload, release 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`). Those of 1.3 at both grades are added with the record of its release run.
 
-| Workload | 1.1 (r18): power, window, energy | 1.2 (r20): power, window, energy |
-|---|---|---|
-| `measure` | 3.738 mW, 3,287 ns, 181.0 nJ | 3.697 mW, 3,287 ns, 180.8 nJ |
-| `full_load` | 8.729 mW, 30,464 ns, 1,871.0 nJ | 8.674 mW, 30,464 ns, 1,869.3 nJ |
-| `idle` | 0.831 mW, 10,419 ns, 516.3 nJ | 0.826 mW, 10,419 ns, 516.3 nJ |
+| Workload | 1.2 (r20), 1.064 GHz |
+|---|---|
+| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ |
+| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ |
+| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ |
 
 The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included. The shares in the table above come from `scripts/power_share.py`, which times the same windows with its own activity mapping.
 
 ## Status
 
-The whole sign-off of the closing layout r20, rebuilt from a clean checkout of the release commit, gives SIGNOFF PASS, and the project's own checks pass: `measure` draws 42.7% of the full-load standard-cell power against 45%, and `idle` 9.8% against 15%. Every target of the specification is met.
+Release 1.3 is in progress: the closing layout r26 meets every target at both grades in the runs named above, and its whole sign-off with gate-level runs, DRC, LVS, mutants and faults at both grades is left to the release run of `make signoff` from a clean checkout, which has not run yet. The layout is therefore not yet signed off at either grade. Release 1.2 below stays the signed-off release at 1.064 GHz.
 
-Changed since 1.1:
+Changed since 1.2:
 
-- The PSS correlator keeps a lag record for every position and root in unused words of its metric SRAM, the lag of the latest half-frame whose term reaches the mean of the earlier ones, and the peak finder takes it (review case R2-4, `doc/plan.rst`, "Timing of a fading cell"). It adds 375 cells and no flop, and no cycle to any job. The bench case `fade` has a cell faded by 25 dB in the last of four searched half-frames: on 1.1 it is timed 6 samples late, and its RSRP reads 0.43 dB and its SSS metric 1.55 dB below the same cell without the fade; on 1.2 it is timed exactly and reads the same as without the fade. The case fails on the RTL of 1.1 (`doc/checks.rst`).
-- Two mutants that survived in 1.1 are caught by new stimulus in `search` and `core_reset`, and sign-off faults plant them (`derotation_always_on`, `context_request_twice`). Five stay listed with the reason no output shows them.
-- 57 spare cell groups (NAND2, NOR2, inverters, buffer, AO21, OA21, AO22 as a multiplexer, a flop) sit on a 20.7 um tile grid, inputs tied and outside the scan chains, so that a later fix can be made in metal alone (`doc/integration.rst`, Spare cells).
-- The scan stitch keeps every core chain under 1,000 flops however the chain ends fall.
-- The integration notes give the data-flow reason for the split placement of the FFT and of the SSS unit, with the nets between the groups.
+- A 1.2 GHz speed grade (833 ps) on the same layout, with its own constraints (`constraints/ncs_func_1g2.sdc`), sign-off configuration (`signoff/ncs_1g2.toml`) and bench clock (`design_1g2.json`). The layout closes at 833 ps, and `make signoff` and CI check both grades (`doc/plan.rst`, "Speed grade of 1.2 GHz").
+- The layout times `scan_en` with one core period instead of 40% of it. At 833 ps the tighter budget took the repair after the clock tree away from the real paths, and 1,208 endpoints missed by up to 27.0 ps (r22).
+- The report FIFO prepares both next values of every register that `rpt_ready` steers, which gains 2.3 ps on that port's paths at 833 ps (r25 against r23). No flop or cycle changes.
+- The leakage recovery after routing takes flops too, checks hold after each batch, and gives an SLVT cell its LVT twin where the RVT twin does not fit. Closing at 833 ps had moved the `measure` share at 1.064 GHz to 45.1%. It reads 44.0% on r26.
+- The fault `context_request_twice` is planted at the 1.064 GHz grade only, because the locked bench catches it only at that clock (`doc/checks.rst`).
+- The hand-off views hold the constraints of both grades.
 
 Open:
 
+- The whole sign-off of r26 at both grades, with `--record`, from a clean checkout, and `make views` on that checkout.
 - The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
-- The flow reads hold at the capture SRAM data inputs up to 2.3 ps better than the sign-off (10.8 against 8.4 ps at the worst pin), because the two extract the same layout differently (`runs/r20_release.rst`). Every hold check passes at sign-off.
-- The bench runs take about 119 s together, against the sign-off's aim of 40 s, which makes the gate-level runs and mutants slow: `search16` alone needs 6.15 million cycles at the minimum sample spacing (68 s), and `detect` and `fade` 20 and 16 s (`doc/checks.rst`).
-- Four mutants survived the release run within the sign-off's bars, and a fifth, the capture SRAM enable stuck at 1, was set aside there by the sign-off's rule for a RAM's idle pins; `doc/checks.rst` gives the reason why no output shows each of the five.
+- The flow reads hold at the capture SRAM data inputs up to 5.9 ps better than the sign-off (9.27 against 5.84 ps at the worst pin of r26, 8.60 ps at the flow's worst), because the two extract the same layout differently (`runs/r22_speed_grade.rst`). Every hold check passes at sign-off.
+- The bench runs take about 60 to 120 s together, depending on the load of the machine, against the sign-off's aim of 40 s: `search16` alone needs 6.15 million cycles at the minimum sample spacing (`doc/checks.rst`).
+- On the RTL of 1.3 the mutant check at 1.064 GHz catches 29 of 30 and 18 of 20. Three survivors (1, 96 and 106) are listed in `doc/checks.rst` with the reason no output shows them.
+- The FIFO's clock now runs while a report waits for `rpt_ready`, about 81 uW at 1.064 GHz and 91 uW at 1.2 GHz, which no power workload shows (review case R5-4).
 
 ## Releases
 
@@ -67,7 +69,7 @@ Each release is named by its commit. Tags are not relied on, since a checkout ma
 
 | Release | Commit | Closing layout | Built from | Sign-off |
 |---|---|---|---|---|
-| 1.2 | `b049495` | r20 | `9eeedca` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (recorded below) |
+| 1.2 | `b049495` | r20 | `9eeedca` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (recorded below). `make views` fails on `b049495` at the spare flops' unclocked pins; the views of 1.2 come from `03a178b`, whose read-back accepts them, on the same layout |
 | 1.1 | `d833f9b` | r18 | `b502dc7` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (`705f443`) |
 | 1.0 | `bb9816f` | r13 | `bb9816f` | whole sign-off on r13: SIGNOFF PASS; the project's `measure` share read 56.1% against 45%, so 1.0 missed that target |
 
@@ -98,13 +100,13 @@ The run records of the closing layouts, with the worst paths of each mode, are `
 
 ## Use
 
-The test command is `make ci`. It runs the model tests, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis through placement with the placement, floorplan and scan checks, the equivalence check of the placed netlist against the RTL, and the early sign-off on the placed layout. The bench checks run beside the flow, and after placement beside the layout checks and the early sign-off, with 15 threads at most in all (`CI_BENCH_JOBS`, `CI_LAYOUT_THREADS` and `CI_EARLY_JOBS` set the shares). Each lane's output is printed when the lane ends, and the target fails if any stage failed.
+The test command is `make ci`. It runs the model tests, the sign-off command's lock, design, bench, coverage and mutant checks at 1.064 GHz and its lock, design and bench checks at 1.2 GHz, synthesis through placement with the placement, floorplan and scan checks, the equivalence check of the placed netlist against the RTL, and the early sign-off of both grades on the placed layout. The early sign-off judges constraints and taps, not slack, so the timing of each grade is left to `make signoff`. The bench checks run beside the flow, and after placement beside the layout checks and the early sign-off, with 15 threads at most in all (`CI_BENCH_JOBS`, `CI_LAYOUT_THREADS` and `CI_EARLY_JOBS` set the shares). Each lane's output is printed when the lane ends, and the target fails if any stage failed.
 
 | Target | What it does |
 |---|---|
 | `make unit-tests` | unit benches of every unit |
 | `make final` | routed layout, netlist, SPEF and GDS in `build/flow` |
-| `make signoff` | rebuilds the level to GDS, runs the whole sign-off beside the project's own checks, and compares their figures with the table above (`SIGNOFF_FLAGS=--record` records the sign-off's figures) |
+| `make signoff` | rebuilds the level to GDS, runs the whole sign-off of both grades beside the project's own checks, and compares their figures with each grade's column of the table above (`SIGNOFF_FLAGS=--record` records the sign-off's figures) |
 | `make views` | hand-off views after `make final`, each read back once (`doc/integration.rst`) |
 | `make workload-reports` | power and IR drop of `full_load`, `measure` and `idle`, with power by unit and by group |
 | `make units-picture` | the picture above, from the final DEF |
