@@ -52,7 +52,7 @@ The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The 
 - The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
 - The GDS holds the SRAMs as empty cells, because the platform has no layout of them. The chip's GDS merge must supply them.
 
-Views of r20, as ``make views`` printed them:
+Views of r26, as ``make views`` printed them:
 
 .. list-table::
    :header-rows: 1
@@ -61,26 +61,26 @@ Views of r20, as ``make views`` printed them:
      - Size
      - Content
    * - GDS
-     - 93.6 MB
-     - 327 cells, 43 layers, 927,355 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
+     - 90.4 MB
+     - 356 cells, 43 layers, 934,873 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
    * - LEF
-     - 40 kB
+     - 39 kB
      - 219 signal pins (186 on M4, 33 on M5), VDD with 38 and VSS with 39 shapes on M8 and M9, obstructions on M1 to M7
    * - Netlist
-     - 9.0 MB
-     - 70,202 cells and 11 SRAMs, 74,772 nets
+     - 8.8 MB
+     - 70,905 cells and 11 SRAMs, 75,402 nets
    * - SPEF, each
-     - 105.0 MB
-     - 73,995 nets, every net of the netlist but the 777 with one pin
-   * - SDC, ``func`` and ``shift``
-     - 96 kB each
-     - setup slack +12.0 ps (``func``) and +2,448.9 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
+     - 101.8 MB
+     - every net of the netlist with more than one pin
+   * - SDC, ``func``, ``func_1g2`` and ``shift``
+     - 93 to 94 kB each
+     - setup slack +98.7 ps (``func``, 940 ps), +10.1 ps (``func_1g2``, 833 ps) and +2,189.9 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
    * - Liberty, each corner
-     - 185 to 186 kB
-     - 219 pins, 318 timing groups of 636 arcs (100 setup, 98 hold, 116 clock to output, 4 clock tree)
+     - 182 kB
+     - 219 pins, 318 timing groups of 636 arcs, from the 940 ps constraints. An arc does not depend on the period, so the models serve both grades.
    * - Scan chains
-     - 575 kB
-     - 16 chains, 15,063 flops
+     - 562 kB
+     - 16 chains of 89 to 999 flops, 15,064 scan flops
 
 Clocks
 ------
@@ -221,7 +221,7 @@ The block is full scan in 16 chains of ``SDFH`` flops, which shift on the rising
 
 The longest chain takes 999 shift cycles, 4.995 us at 200 MHz. Chains 6, 10 and 13 pass the data plainly from ``scan_in`` to ``scan_out``, and the others invert it. ``ncs_top_scan_chains.txt`` lists each chain's flops from ``scan_in`` to ``scan_out``. On r20 the lengths and polarities equal what ``scripts/scan_shift.py`` measured by flushing every chain in simulation.
 
-``scan_en`` reaches 15,796 pins (the scan enable of 15,063 flops and the test enable of 733 clock gates) through its own tree, which stitching built as a root, 3 trunk, 42 branch and 659 leaf buffers. After repair the final netlist of r20 has 1,062 repeaters on it, in up to 16 levels. The tree is timed in ``shift`` with the scan port budget.
+``scan_en`` reaches 15,796 pins (the scan enable of 15,063 flops and the test enable of 733 clock gates) through its own tree, which stitching built as a root, 3 trunk, 42 branch and 659 leaf buffers. After repair the final netlist of r20 had 1,062 repeaters on it, in up to 16 levels, and that of r26 has 790 in up to 11 levels, since the layout now times ``scan_en`` with one core period instead of 40% of it (``flow/scan_enable.tcl``). The sign-off times the tree in ``shift`` with the scan port budget.
 
 Power
 -----
@@ -393,8 +393,8 @@ Estimates
 ---------
 
 - The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
-- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r20 it is 61.4 mW at full load, of which 8.7 mW are standard cells, 19.7 mW SRAM Liberty power and 33.0 mW the fixed figure.
-- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r20 gives 38.8 mW at full load (10 SRAMs enabled), 22.2 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none). An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
+- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r26 it is 61.5 mW at full load at 1.064 GHz, of which 8.8 mW are standard cells, 19.7 mW SRAM Liberty power and 33.0 mW the fixed figure, and 64.9 mW at 1.2 GHz (9.8, 22.0 and 33.0 mW).
+- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r26 gives 38.9 mW at full load (10 SRAMs enabled), 22.4 mW in ``measure`` (6) and 2.1 mW in ``idle`` (none) at 1.064 GHz, and 39.9, 22.8 and 2.1 mW at 1.2 GHz. An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
 - ``make workload-reports`` prints both totals for each workload (``scripts/power_units.py table``). Both rest on assumed SRAM power, so they and the IR drop are estimates. The power shares count standard cells only.
 - The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
 

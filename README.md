@@ -31,13 +31,15 @@ Every figure comes from the run and commit named in its row, on the closing layo
 | Router violations | none | none | same layout | flow on r26 | `8637ac5` | |
 | DRC, LVS, gate-level runs, faults | pass | not yet run on r26 | not yet run on r26 | release run of `make signoff` | | |
 
-Power, window and energy of each workload, release 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`). Those of 1.3 at both grades are added with the record of its release run.
+Power, window and energy of each workload at both grades of 1.3, beside release 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports` on r26, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz):
 
-| Workload | 1.2 (r20), 1.064 GHz |
-|---|---|
-| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ |
-| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ |
-| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ |
+| Workload | 1.2 (r20), 1.064 GHz | 1.3 (r26), 1.064 GHz | 1.3 (r26), 1.2 GHz |
+|---|---|---|---|
+| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ | 3.866 mW, 3,287 ns, 181.4 nJ | 4.285 mW, 2,917 ns, 168.5 nJ |
+| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ | 8.788 mW, 30,464 ns, 1,873.2 nJ | 9.837 mW, 27,029 ns, 1,753.1 nJ |
+| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ | 0.955 mW, 10,419 ns, 517.6 nJ | 0.990 mW, 9,244 ns, 476.4 nJ |
+
+By the specification's SRAM assumption (3 mW for an enabled SRAM, 0.1 mW for another), full load takes 38.9 mW at 1.064 GHz and 39.9 mW at 1.2 GHz (estimates, 10 of 11 SRAMs enabled).
 
 The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included. The shares in the table above come from `scripts/power_share.py`, which times the same windows with its own activity mapping.
 
