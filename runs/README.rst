@@ -320,7 +320,7 @@ cells).
      - 41,296 um2, 57%
    * - r26
      - as r23, 58,710 cells by sign-off's count (``8637ac5``)
-     - r23 from the final stage, with flops in the leakage recovery under a hold check; closing layout of release 1.3 (``r22_speed_grade.rst``)
+     - r23 from the final stage, with flops in the leakage recovery under a hold check; closing layout of release 1.3, rebuilt byte for byte by its release run, SIGNOFF PASS at both grades (``r22_speed_grade.rst``)
      - +10.1 (833 ps)
      - 0
      - +5.8
@@ -365,8 +365,8 @@ Records:
   hold gap between the flow's and the sign-off's extraction at the SRAM data
   inputs, the worst paths of each mode and the release run.
 - ``r22_speed_grade.rst``: the RTL of 1.2 laid out at 833 ps, the cause of
-  its failing endpoints, the closing layout r26 of 1.3 at both grades, and
-  the hold gap at the SRAM data inputs on r26.
+  its failing endpoints, the closing layout r26 of 1.3 at both grades, the
+  hold gap at the SRAM data inputs on r26 and the release run.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the

@@ -139,4 +139,34 @@ Hold at the SRAM data inputs
 
 With the sign-off's SPEF the script reads the sign-off's own hold slack, +5.84 ps at ``wd_in[94]`` of ring 1, so the two agree on the timer and differ in the extraction. The flow reads the 512 pins 0.1 to 5.9 ps better, 2.9 ps on average, and 3.4 ps at the worst pin, against 0.9 to 2.3 ps at the ten worst pins of r20. The flow's worst pin reads 8.60 ps, just above its routed hold margin of 8 ps, so its repair saw nothing to do there. Every hold check passes at sign-off, and the gap stays open as listed: closing it needs the flow to repair hold on the sign-off's extraction, or a margin of about 6 ps more at these pins.
 
-Not run here: the whole sign-off with gate-level runs, DRC, LVS, mutants at 833 ps and faults on r26, which the release run of ``make signoff`` does.
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of the release commit ``5e4b5fe``, beside a copy of the lock, in 127 minutes. ``make views`` then ran on the same checkout in 9 minutes. The flow rebuilt r26 byte for byte: the final DEF has MD5 ``297852bef22f5eaae7ece866f62984b4`` and the final netlist ``e2e4040f17d259a4930b09005eb6ec93``, as on r26. Both configurations passed every check. From ``build/signoff/run_ncs.log``::
+
+  PASS  lvs          7 of 7 items passed, 231 s
+  PASS  drc          3 of 3 items passed, 4144 s
+  PASS  mutants      2 of 2 items passed, 5223 s
+  PASS  gatesim      24 of 24 items passed, 7057 s
+  PASS  faults       3 of 3 items passed, 84 s
+  SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+From ``build/signoff/run_ncs_1g2.log``::
+
+  PASS  lvs          7 of 7 items passed, 292 s
+  PASS  drc          3 of 3 items passed, 4319 s
+  PASS  mutants      2 of 2 items passed, 5434 s
+  PASS  gatesim      24 of 24 items passed, 6653 s
+  PASS  faults       2 of 2 items passed, 78 s
+  SIGNOFF PASS ncs_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The last lines of ``make signoff``::
+
+  make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 15 of 15 figures agree
+  make signoff: SIGNOFF PASS ncs_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 2 passed and 0 failed; compare_figures: 15 of 15 figures agree
+
+By the mutant check's own table (``mutants/mutants.csv`` of each run), it caught 29 of 30 over all modules and 18 of 20 in control logic at 1.064 GHz, and 29 of 30 and 17 of 20 at 1.2 GHz. The fault ``context_request_twice`` is planted at 1.064 GHz only.
+
+The mutant survivors at 1.064 GHz are draws 1, 96 and 106. At 1.2 GHz draw 101 (``!ctx_ack`` stuck at 1 in ``rtl/ncs_sched_context.sv``) also survives, because the ``core_reset`` case catches it only at 1.064 GHz (``doc/checks.rst``). The DRC deck ran on 89 of the die's 442 windows, the sign-off's sample, and its 70,458 markers in 15 rules that stock blocks break too were not judged.
+
+``make views`` read back ``func`` at +98.7 ps, ``func_1g2`` at +10.1 ps and ``shift`` at +2,189.9 ps setup slack at SS, and the 57 spare flops are the only unclocked registers. ``runs/signoff.csv`` holds the recorded figures of both grades.
