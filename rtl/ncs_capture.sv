@@ -378,6 +378,7 @@ module ncs_capture (
 
     ncs_sram_256x128 u_ring (
       .clk   (clk),
+      .scan_en (scan_en),
       .read  (ring_read[bank]),
       .write (ring_write[bank]),
       .addr  (ring_address),

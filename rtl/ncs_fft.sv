@@ -356,6 +356,7 @@ module ncs_fft (
 
   ncs_sram_128x64 u_work (
     .clk   (unit_clock),
+    .scan_en (scan_en),
     .read  (port_read),
     .write (port_write),
     .addr  (port_address),

@@ -577,6 +577,7 @@ module ncs_pss (
 
   ncs_sram_2048x39 u_metric (
     .clk   (clk),
+    .scan_en (scan_en),
     .read  (metric_read),
     .write (metric_write),
     .addr  (metric_address),

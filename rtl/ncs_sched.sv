@@ -480,6 +480,7 @@ module ncs_sched (
   // CONTEXT MEMORY
   ncs_sram_64x256 u_context (
     .clk   (gclk),
+    .scan_en (scan_en),
     .read  (memory_read),
     .write (memory_write),
     .addr  (memory_addr),

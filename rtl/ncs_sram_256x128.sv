@@ -1,6 +1,10 @@
 // Wrapper of the 256-word by 128-bit single-port SRAM macro.
-module ncs_sram_256x128 (
+module ncs_sram_256x128 #(
+  // A user that gates the macro's clock by access itself sets GATE to 0.
+  parameter bit GATE = 1'b1
+) (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          read,
   input  logic          write,
   input  logic [7:0]    addr,
@@ -9,12 +13,28 @@ module ncs_sram_256x128 (
 );
 
   logic enable;
+  logic ram_clock;
 
   // The macro is enabled by an access request and by nothing else.
   assign enable = read | write;
 
+  // The macro's clock runs only in a cycle that reads or writes it, since its
+  // clock pin draws power at every edge, enabled or not. A macro that is not
+  // enabled keeps its contents and its read data, so the gate changes no
+  // result. In scan shift the test enable opens it, as every other gate.
+  if (GATE) begin : g_gate
+    ncs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gclk        (ram_clock)
+    );
+  end else begin : g_free
+    assign ram_clock = clk;
+  end
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -344,8 +344,9 @@ module ncs_sss #(
       .gclk        (bank_clk)
     );
 
-    ncs_sram_256x32 u_metric (
+    ncs_sram_256x32 #(.GATE(1'b0)) u_metric (
       .clk   (bank_clk),
+      .scan_en (scan_en),
       .read  (bank_read[bank]),
       .write (bank_write[bank]),
       .addr  (bank_address[bank]),
