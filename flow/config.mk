@@ -67,9 +67,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
-# After detailed routing hold is repaired again on the extracted wires, which
-# read within 5 ps of sign-off's at the SRAM pins and within 1 ps at flops
-# (r13). Its margin covers that and leaves about 3 ps at sign-off.
+# After detailed routing hold is repaired again on the routed wires, extracted
+# as the sign-off extracts them (flow/extract.tcl), so its margin stands at
+# sign-off. The layout tool's own extraction had read the capture SRAMs' data
+# inputs up to 3.4 ps better (r26).
 export NCS_ROUTED_HOLD_MARGIN = 8
 
 # CLOCK TREE

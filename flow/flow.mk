@@ -17,6 +17,10 @@ SHIFT_SDC := $(NCS_ROOT)/constraints/ncs_shift.sdc
 # would overwrite a setting in the design's configuration.
 NCS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*
 
+# The hold repair on routed wires and the leakage recovery read the routed
+# layout as the sign-off extracts it, by the open extractor.
+export NCS_EXTRACT_EXE ?= openroad
+
 ORFS_RESULTS := $(FLOW_BUILD)/results/asap7/ncs/base
 ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(NCS_ROOT)/flow/config.mk \
@@ -65,7 +69,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(FLOW_BUILD)/placed.def $(NCS_ROOT)/flow/cts_setup.t
 # on the extracted wires, filler cells.
 route: $(ORFS_RESULTS)/5_route.odb
 
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb $(NCS_ROOT)/flow/route_repair.tcl
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb $(addprefix $(NCS_ROOT)/flow/,route_repair.tcl extract.tcl open_extraction.tcl)
 	$(ORFS_MAKE) do-route > $(FLOW_BUILD)/route.log 2>&1 || (tail -40 $(FLOW_BUILD)/route.log; exit 1)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
@@ -73,7 +77,7 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb $(NCS_ROOT)/flow/route_re
 # in the platform, so they stay empty cells that the sign-off reads as black boxes.
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.def: $(ORFS_RESULTS)/5_route.odb $(addprefix $(NCS_ROOT)/flow/,final_setup.tcl final_layers.tcl leakage_recovery.tcl)
+$(FLOW_BUILD)/final.def: $(ORFS_RESULTS)/5_route.odb $(addprefix $(NCS_ROOT)/flow/,final_setup.tcl final_layers.tcl leakage_recovery.tcl extract.tcl open_extraction.tcl)
 	$(ORFS_MAKE) do-finish > $(FLOW_BUILD)/final.log 2>&1 || (tail -40 $(FLOW_BUILD)/final.log; exit 1)
 	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
 	cp $(ORFS_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef

@@ -2,15 +2,11 @@
 # Global-route estimates make the gated clock branches and the long wires into
 # the SRAM pins slower than extraction does. Repair before detailed routing
 # therefore met hold at FF on paths into the SRAMs that sign-off read up to
-# 25 ps worse (r13). Hold is repaired again on the routed wires, read for each
-# corner, and only the nets of new, resized or moved cells are routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set routed_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
-write_spef $routed_spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $routed_spef
-}
+# 25 ps worse (r13). Hold is repaired again on the routed wires, extracted as
+# the sign-off extracts them and read for each corner, and only the nets of
+# new, resized or moved cells are routed again.
+source $::env(NCS_ROOT)/flow/extract.tcl
+ncs_extract $::env(RESULTS_DIR)/5_2_route_hold.spef
 
 set block [ord::get_db_block]
 set routed_cells [dict create]
