@@ -8,14 +8,18 @@
 # its LVT twin, which leaks about a sixth as much at SS. Flops take part, since
 # an SLVT scan flop leaks 150 to 390 nW at SS, and hold is checked because a
 # flop's twin has its own hold time. Cells that drive the clock stay as built.
+# The SLVT cells go first, to RVT and then to LVT, and the LVT cells last: an
+# SLVT cell leaks about six times its LVT twin, so the slack of a path is spent
+# where it saves most. On r26, where LVT and SLVT cells went to RVT together,
+# most slack first, 2,621 of the 2,910 SLVT logic cells kept their flavor on
+# paths with 10 to 20 ps of setup slack at 833 ps.
 set recovery_floor [expr {[info exists ::env(NCS_RECOVERY_FLOOR)] ? $::env(NCS_RECOVERY_FLOOR) : 10}]
 set recovery_batch 200
 
-# The timer reads the extracted wires back from a SPEF of its own.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set recovery_spef $::env(RESULTS_DIR)/6_recovery.spef
-write_spef $recovery_spef
-read_spef $recovery_spef
+# The timer reads the routed wires as the sign-off extracts them, at both
+# corners.
+source $::env(NCS_ROOT)/flow/extract.tcl
+ncs_extract $::env(RESULTS_DIR)/6_recovery.spef
 set start_slack [sta::worst_slack -max]
 set floor [expr {min($start_slack, $recovery_floor)}]
 set start_hold [sta::worst_slack -min]
@@ -89,7 +93,7 @@ proc try_batch {entries floor} {
   try_batch [lrange $entries $half end] $floor
 }
 
-foreach {pattern twin flavor} {{^(.*_ASAP7_75t_)(?:SL|L)$} R RVT {^(.*_ASAP7_75t_)SL$} L LVT} {
+foreach {pattern twin flavor} {{^(.*_ASAP7_75t_)SL$} R RVT {^(.*_ASAP7_75t_)SL$} L LVT {^(.*_ASAP7_75t_)L$} R RVT} {
   set ::recovery_swapped 0
   set ::recovery_kept 0
   set candidates [candidates $pattern $twin $floor]
