@@ -34,6 +34,49 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "NCS clock leaves: $leaf_swaps BUFx24 below clock gates took BUFx8"
 
+# SMALL ENDS OF THE TREE
+# The trunk runs in every cycle, and the tree builder ends it at each level-1
+# gate with a BUFx12f or BUFx16f that drives that gate's clock pin alone.
+# These drew 5 to 7 uW each of internal power in idle on r28, a third of the
+# trunk's 229 uW. A clock buffer that drives four clock pins at most on a
+# short net takes BUFx4, whose delay into so small a load is about the same.
+set end_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set end_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  set ends 1
+  set xs {}
+  set ys {}
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {$load eq $inst} {
+      continue
+    }
+    incr sinks
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set ends 0
+    }
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$ends && $sinks <= 4 && $span < 30} {
+    $inst swapMaster $end_master
+    incr end_swaps
+  }
+}
+puts "NCS clock ends: $end_swaps buffers with four clock pins at most took BUFx4"
+
 # CLOCK ROUTING RULE
 assign_ndr -ndr ncs_clock -all_clocks
 
