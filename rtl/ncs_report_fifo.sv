@@ -36,14 +36,25 @@ module ncs_report_fifo (
   assign count_stay = count + {3'd0, write};
   assign count_read = count + {3'd0, write} - {3'd0, rpt_valid};
 
-  // CLOCK GATE
+  // CLOCK GATES
+  // rpt_ready arrives too late for a gate's enable, so the pointers and the
+  // head are clocked while a word is valid. The storage changes only on a
+  // push and has a gate of its own, which stays shut while a word waits.
   logic gclk;
+  logic store_clock;
 
   ncs_clock_gate u_gate (
     .clk         (clk),
     .enable      (reset | push | rpt_valid),
     .test_enable (scan_en),
     .gclk        (gclk)
+  );
+
+  ncs_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (reset | push),
+    .test_enable (scan_en),
+    .gclk        (store_clock)
   );
 
   // POINTERS
@@ -82,7 +93,7 @@ module ncs_report_fifo (
   end
 
   // STORAGE
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge store_clock) begin
     if (write && !reset) begin
       words[write_pointer] <= push_data;
     end
