@@ -89,3 +89,11 @@ export POST_DETAIL_ROUTE_TCL = $(NCS_ROOT)/flow/route_repair.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(NCS_ROOT)/flow/final_setup.tcl
+
+# The leakage recovery keeps the setup slack at 833 ps above this floor, in ps.
+# The layout tool's timer reads the rpt_ready paths, the worst of the layout,
+# 0.8 to 2.3 ps better than the sign-off on the same parasitics and port
+# budgets, so a floor of 10 ps gave +8.9 ps at sign-off (r31) and this one
+# +10.2 ps (r31b); on r32a the gap was 2.3 ps. It moves from layout to layout, so every new layout
+# needs the sign-off's slack check at 1.2 GHz.
+export NCS_RECOVERY_FLOOR = 11

@@ -73,6 +73,9 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb $(addprefix $(NCS_ROOT)/f
 	$(ORFS_MAKE) do-route > $(FLOW_BUILD)/route.log 2>&1 || (tail -40 $(FLOW_BUILD)/route.log; exit 1)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# The parasitics are those that the leakage recovery read, extracted as the
+# sign-off extracts them. Its swaps keep every cell's footprint, so the wires
+# are the final ones.
 # The GDS is merged by KLayout from the final DEF. The SRAMs have no layout
 # in the platform, so they stay empty cells that the sign-off reads as black boxes.
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
@@ -80,7 +83,7 @@ final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.def: $(ORFS_RESULTS)/5_route.odb $(addprefix $(NCS_ROOT)/flow/,final_setup.tcl final_layers.tcl leakage_recovery.tcl extract.tcl open_extraction.tcl)
 	$(ORFS_MAKE) do-finish > $(FLOW_BUILD)/final.log 2>&1 || (tail -40 $(FLOW_BUILD)/final.log; exit 1)
 	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
-	cp $(ORFS_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
+	cp $(ORFS_RESULTS)/6_recovery.spef $(FLOW_BUILD)/final.spef
 	cp $(ORFS_RESULTS)/6_final.def $@
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def
