@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). The lanes then moved from two input buffers to one buffer and a register of first-level sums, and that change got a read of its own, which added two cases (R3-6 and R3-7). The lag record of release 1.2 (R2-4) got a read with the requirements, the plan, the PSS section and the model, which added six cases (R4-1 to R4-6). The speed grade of 1.2 GHz of release 1.3 got a read with the requirements, the plan, the report FIFO change, the layout change and the timing of r22 and r23, which added six cases (R5-1 to R5-6). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
+The plan was reviewed before any design work by three reads that had only the requirements and the plan. Each worked concrete cases through one kind of failure: ordinary operation, limits, errors and mode changes, and the budgets. A second read of the plan added four cases (R2-1 to R2-4). The FFT's buffered radix-8 lanes and multiplier bypass of release 1.1 got a read of their own, with the requirements, the plan, the FFT section and the model, which added five cases (R3-1 to R3-5). The lanes then moved from two input buffers to one buffer and a register of first-level sums, and that change got a read of its own, which added two cases (R3-6 and R3-7). The lag record of release 1.2 (R2-4) got a read with the requirements, the plan, the PSS section and the model, which added six cases (R4-1 to R4-6). The speed grade of 1.2 GHz of release 1.3 got a read with the requirements, the plan, the report FIFO change, the layout change and the timing of r22 and r23, which added six cases (R5-1 to R5-6). The power recovery of release 1.4 got a read with the requirements, the plan's section "Power recovery at both grades", the RTL changes and the flow changes, which added seven cases (R6-1 to R6-7). Every fault below was shown with a failing case. The last column names the test or run that covers it, and its result where it has run.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,38 @@ The plan was reviewed before any design work by three reads that had only the re
      - The plan gave 32,015 endpoints where the sign-off counts 31,899, and said that ``rpt_ready`` steered both pointers, where it never reached the write pointer.
      - Text corrected.
      - Text.
+   * - R6-1
+     - high
+     - The leakage recovery keeps the setup slack at 833 ps above its floor by the layout tool's timer, which read the ``rpt_ready`` paths, the worst of the layout, 0.8 to 2.3 ps better than the sign-off on the same parasitics. With a floor of 10 ps, r29 signed off at +8.7 ps and r31 at +8.9 ps, under the +10 ps that release 1.4 keeps. The port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are read: the flow had picked it after the tree, on estimated wires with both corners loaded, and the sign-off picks it on the routed wires at SS alone.
+     - The flow reads the constraints again once the routed parasitics are read (``flow/extract.tcl``), and the recovery's floor is 11 ps (``NCS_RECOVERY_FLOOR`` in ``flow/config.mk``). The gap moves from layout to layout, so each new layout needs the sign-off's slack check at 1.2 GHz.
+     - Sign-off slack at 833 ps: +8.9 ps on r31 (floor 10), +10.2 ps on r31b and on the closing layout r34 (floor 11).
+   * - R6-2
+     - medium
+     - The plan's savings for ``measure`` at 1.064 GHz add up to 155 to 185 uW, which leaves 3,681 to 3,711 uW against the target of 3,697 uW, so the target was met only in the upper half of the range, and the plan called it met.
+     - The plan gives the range. The recovery then tried a further cause (the floor and the hold margin, r30 to r32), and the figure that remains is listed as open in ``signoff/pending`` with what limits it.
+     - Workload reports on r34: ``measure`` 3.777 mW at 1.064 GHz, missed by 80 uW.
+   * - R6-3
+     - low
+     - Small clock ends (BUFx4 at the ends of short clock nets) slow the branches they end, so insertion and skew move toward their limits of 350 and 80 ps, which the plan did not weigh: on r30a, 332.1 ps and 60.6 ps.
+     - None needed within the limits; the figures are given.
+     - ``scripts/clock_insertion.tcl`` on the closing layout r34.
+   * - R6-4
+     - low
+     - The fault patch ``tests/faults/sram_enable_idle.patch`` applied to the gated SRAM wrapper only with an offset and fuzz, at lines that the gate moved, so the planted fault was not the reviewed text.
+     - The patch is rebased on the gated wrapper and applies exactly. A macro that is not enabled keeps its contents and its read data in its model, so the gate changes no result.
+     - The faults check: 3 of 3 caught at 1.064 GHz in the release run of 1.4.
+   * - R6-5
+     - medium
+     - The flow's extraction wrote its SPEF over the file of an earlier step, so a failed extraction left the older file, which the timer then read without an error. The flow's ``final.spef`` was the layout tool's own extraction, not the one that the recovery read.
+     - The extraction deletes its SPEF before it runs, so a failure stops the step, and ``final.spef`` is the recovery's extraction (``flow/extract.tcl``, ``flow/flow.mk``).
+     - ``scripts/sram_hold.tcl`` on r34 reads the same slack with the flow's and the sign-off's SPEF at all 512 capture SRAM data inputs.
+   * - R6-6
+     - low
+     - The SRAM gates' enables are the access requests, which now must meet the gate's setup a little ahead of the macro's clock; a late request, reset and scan shift each must still open the gate when the macro is used.
+     - No request comes later than the gate allows: on r30a the enables have 234 to 452 ps of setup slack at 833 ps. Reset needs no access, and in shift the test enable ``scan_en`` opens the gate as every other gate.
+     - Sign-off slack at 833 ps of r34 (the gating checks of the slack check), and the bench and gate-level runs.
+   * - R6-7
+     - low
+     - The report FIFO's storage gate opens on a push, so a write on a cycle without a push would be lost.
+     - The storage is written only on a push, so the gate is exact. It saves about 0.07 mW of the FIFO's clock while a word waits.
+     - Unit bench of the report FIFO, the locked bench at both clocks, and equivalence of the final netlist with the RTL.
