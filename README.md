@@ -8,29 +8,30 @@ The picture is drawn from the closing layout r26 by `scripts/picture_units.py` (
 
 ## Targets and results
 
-Every figure comes from the run and commit named in its row, on the closing layout r26 of release 1.3, built from commit `8637ac5` and closed at 833 ps: the sign-off's slack, electrical, clock, size, power and IR checks of each grade (`signoff/ncs.toml` at 1.064 GHz, `signoff/ncs_1g2.toml` at 1.2 GHz) and the project's own checks at each grade. Release 1.2 (r20) read these at 1.064 GHz: setup +12.0 ps, hold +7.8 ps, insertion 317.7 ps, skew 40.8 ps, IR 2.07% and 1.66%, `idle` 9.8%, `measure` 42.7%, SLVT 4.4%. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares, in each grade's column.
+Every figure comes from the run and commit named in its row, on the closing layout r34 of release 1.4, built from commit `019184f` and closed at 833 ps: the sign-off's slack, electrical, clock, size, power and IR checks of each grade (`signoff/ncs.toml` at 1.064 GHz, `signoff/ncs_1g2.toml` at 1.2 GHz) and the project's own checks at each grade. Release 1.3 (r26) read these: setup +98.7 ps and +10.1 ps, hold +5.8 ps, insertion 312.6 ps, skew 39.5 ps, IR 2.06% and 1.66% at 1.064 GHz and 2.18% and 1.76% at 1.2 GHz, `idle` 11.2% and 10.3%, `measure` 44.0% and 43.6%, SLVT 6.0%, 58,710 synthesized cells. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares, in each grade's column.
 
 | Target | Limit | 1.064 GHz | 1.2 GHz | Run | Commit | Figure |
 |---|---|---|---|---|---|---|
-| Setup slack at SS, both modes, with OCV | >= 0 | +98.7 ps | +10.1 ps | sign-off on r26 | `8637ac5` | `setup_slack_ns` |
-| Hold slack at FF, both modes | >= 0 | +5.8 ps | +5.8 ps | sign-off on r26 | `8637ac5` | `hold_slack_ns` |
-| Clock insertion delay at SS, every register and SRAM | 350 ps | 312.6 ps | 312.6 ps | `scripts/clock_insertion.tcl` on r26 | `8637ac5` | `clock_insertion_ps` |
-| Clock skew at SS | 80 ps | 39.5 ps | 39.5 ps | `scripts/clock_insertion.tcl` on r26 | `8637ac5` | `clock_skew_ps` |
-| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 2.06% (VDD), 1.66% (VSS) | 2.18% (VDD), 1.76% (VSS) | sign-off on r26 | `8637ac5` | `ir_drop_pct` |
-| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 61.5 mW | 64.9 mW | sign-off on r26 | `8637ac5` | `power_mw` |
-| Idle standard-cell power, share of full load | 15% | 11.2% (0.994 of 8.890 mW) | 10.3% (1.029 of 9.960 mW) | `scripts/power_share.py` on r26 | `8637ac5` | `idle_power_pct` |
-| Measure standard-cell power, share of full load | 45% | 44.0% (3.910 of 8.890 mW) | 43.6% (4.340 of 9.960 mW) | `scripts/power_share.py` on r26 | `8637ac5` | `measure_power_pct` |
-| FFT busy over the full-load window | reported | 81.5% | 81.5% | `scripts/power_share.py` on r26 | `8637ac5` | `full_load_fft_busy_pct` |
-| SLVT share of cells | 35% | 6.0% | 6.0% | `scripts/vt_share.py` on the r26 final netlist | `8637ac5` | `slvt_cell_pct` |
-| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | 99.5% | `scripts/gated_flops.py` on r26 | `8637ac5` | `gated_flop_pct` |
-| Scan chains that shift a pattern through | 16 | 16 | 16 | `scripts/scan_shift.py` on r26 | `8637ac5` | `scan_chains_flushed` |
-| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | 42,197 um2 | sign-off on r26 | `8637ac5` | `die_area_um2` |
-| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r26 netlist fills 57% of the frozen core after repair, the tree and the spares | same layout | flow, r26 | `8637ac5` | |
-| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 58,710 at 24 lanes | 58,710 | sign-off on r26 | `8637ac5` | `synth_cells` |
-| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `8637ac5` | `bench_sss_symbol_cycles` |
-| Router violations | none | none | same layout | flow on r26 | `8637ac5` | |
-| DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 2 of 2 | release run of `make signoff` on r26 | `5e4b5fe` | |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | release run of `make signoff` | `5e4b5fe` | |
+| Setup slack at SS, both modes, with OCV | >= 0 | +116.0 ps | +10.2 ps | sign-off on r34 | `019184f` | `setup_slack_ns` |
+| Hold slack at FF, both modes | >= 0 | +7.7 ps | +7.7 ps | sign-off on r34 | `019184f` | `hold_slack_ns` |
+| Clock insertion delay at SS, every register and SRAM | 350 ps | 331.9 ps | 331.9 ps | `scripts/clock_insertion.tcl` on r34 | `019184f` | `clock_insertion_ps` |
+| Clock skew at SS | 80 ps | 60.4 ps | 60.4 ps | `scripts/clock_insertion.tcl` on r34 | `019184f` | `clock_skew_ps` |
+| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 1.81% (VDD), 1.61% (VSS) | 1.91% (VDD), 1.63% (VSS) | sign-off on r34 | `019184f` | `ir_drop_pct` |
+| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 46.6 mW | 48.0 mW | sign-off on r34 | `019184f` | `power_mw` |
+| Leakage in the power at full load, as the sign-off counts it | reported | 1.914 mW | 1.914 mW | sign-off on r34 | `019184f` | `leakage_power_mw` |
+| Idle standard-cell power, share of full load | 15% | 10.2% (0.862 of 8.460 mW) | 9.3% (0.884 of 9.470 mW) | `scripts/power_share.py` on r34 | `019184f` | `idle_power_pct` |
+| Measure standard-cell power, share of full load | 45% | 44.7% (3.780 of 8.460 mW) | 44.4% (4.200 of 9.470 mW) | `scripts/power_share.py` on r34 | `019184f` | `measure_power_pct` |
+| FFT busy over the full-load window | reported | 81.5% | 81.5% | `scripts/power_share.py` on r34 | `019184f` | `full_load_fft_busy_pct` |
+| SLVT share of cells | 35% | 5.1% | 5.1% | `scripts/vt_share.py` on the r34 final netlist | `019184f` | `slvt_cell_pct` |
+| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | 99.5% | `scripts/gated_flops.py` on r34 | `019184f` | `gated_flop_pct` |
+| Scan chains that shift a pattern through | 16 | 16 | 16 | `scripts/scan_shift.py` on r34 | `019184f` | `scan_chains_flushed` |
+| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | 42,197 um2 | sign-off on r34 | `019184f` | `die_area_um2` |
+| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r34 netlist fills 57% of the frozen core after repair, the tree and the spares | same layout | flow, r34 | `019184f` | |
+| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 59,296 at 24 lanes | 59,296 | sign-off on r34 | `019184f` | `synth_cells` |
+| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `019184f` | `bench_sss_symbol_cycles` |
+| Router violations | none | none | same layout | flow on r34 | `019184f` | |
+| DRC, LVS, gate-level runs, faults | pass | release run of `make signoff` on r34 (Releases) | release run of `make signoff` on r34 (Releases) | release run of 1.4 | | |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | release run of `make signoff` (Releases) | release run of `make signoff` (Releases) | release run of 1.4 | | |
 
 Power, window and energy of each workload at both grades of 1.3, beside release 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports` on r26, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz):
 
