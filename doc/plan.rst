@@ -402,6 +402,119 @@ On the closing layout r26, with the sign-off's slack, power and IR checks of eac
 
 Full-load standard-cell power rises 12.0% with the clock, less than the clock's 12.8%, and every share falls at 1.2 GHz, as leakage does not scale. The 1.064 GHz grade therefore sets the ``measure`` share, 1.0 point under its limit against 2.3 points on r20, and the 1.2 GHz grade sets the IR drop.
 
+Power recovery at both grades
+-----------------------------
+
+Closing the layout at 833 ps cost the 1.064 GHz grade power that release 1.2 did not spend. By the sign-off's power check on each workload (``make workload-reports``, standard cells at SS), ``idle`` rose from 0.826 mW on r20 to 0.955 mW on r26 and ``measure`` from 3.697 to 3.866 mW. Release 1.4 wins this back on the same die, with one layout for both grades and the bench unchanged. Its targets come on top of every figure above:
+
+- ``idle`` at most 0.826 mW at 1.064 GHz, and at 1.2 GHz lower than 0.990 mW by at least as much as at 1.064 GHz.
+- ``measure`` at most 3.697 mW at 1.064 GHz with its share at most 42.7%, and at 1.2 GHz lower than 4.285 mW by at least as much.
+- ``full_load`` no higher than on r26 at either grade.
+- Setup at 1.2 GHz at least +10 ps and hold at FF at least +5.8 ps at sign-off, so that no margin pays for leakage.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` splits the sign-off's per-instance power of each workload by kind of cell, threshold voltage, unit and level of the clock tree, and ``scripts/cell_slack.tcl`` gives the setup slack at 833 ps and the hold slack at FF at each cell's output. At 1.064 GHz, in uW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``idle`` r20
+     - ``idle`` r26
+     - ``measure`` r20
+     - ``measure`` r26
+   * - leakage of logic, with the logic that the repair rebuilt
+     - 266.3
+     - 377.2
+     - 196.0
+     - 266.9
+   * - leakage of flops
+     - 152.0
+     - 147.1
+     - 165.5
+     - 161.4
+   * - leakage of setup repair buffers and inverters
+     - 34.1
+     - 38.2
+     - 28.4
+     - 30.2
+   * - leakage of hold buffers
+     - 9.8
+     - 9.9
+     - 9.2
+     - 9.3
+   * - leakage of clock buffers and gates
+     - 97.6
+     - 96.6
+     - 94.1
+     - 93.1
+   * - leakage of the ``scan_en`` tree, spares and ties
+     - 2.7
+     - 3.8
+     - 2.7
+     - 3.8
+   * - clock network, dynamic
+     - 255.8
+     - 273.7
+     - 1,025.5
+     - 1,054.7
+   * - everything else, dynamic
+     - 7.9
+     - 8.5
+     - 2,175.8
+     - 2,247.2
+   * - total
+     - 826.1
+     - 954.9
+     - 3,697.0
+     - 3,866.4
+
+The causes, with their figures on r26:
+
+- SLVT from the repair at 833 ps. SLVT cells rose from 3,102 to 4,279 and their leakage in ``idle`` from 275.2 to 401.7 uW, 60% of all leakage. Of the 2,910 SLVT logic cells, 2,621 sit on paths with 10 to 20 ps of setup slack at 833 ps, and of the 401 SLVT flops 256 do. The leakage recovery's floor is 10 ps, so these paths are spent. It took LVT and SLVT cells to RVT together, most slack first, so the LVT swaps, which save a sixth as much, used slack that SLVT swaps could have had. The FFT holds 330 of the 673 uW of leakage in ``idle``, most of it in adders and multipliers of 21 to 35 stages.
+- The clock trunk above the level-1 gates. Its 38 buffers draw 269.7 uW in ``idle``, 28% of it, and the same in every workload. Five SRAMs hang on the trunk, the four capture rings and the PSS metric SRAM, and their clock pins (25 fF each) turn in every cycle although none of the eleven is enabled in ``idle``. In ``measure`` the rings are enabled in 2 to 5% of the cycles and the PSS SRAM in none. Each of their leaf buffers draws about 16 uW (5 internal, 11 switching). The tree builder also ends the trunk at each level-1 gate with a BUFx12f or BUFx16f that drives that gate's clock pin alone, 5 to 7 uW of internal power each.
+- Clock cells in LVT. The 1,312 clock buffers and 733 clock gates leak 96.6 uW in ``idle``, as on r20.
+- Hold buffers. The 4,910 hold buffers leak 9.9 uW, 1% of ``idle``. They serve the routed hold margin of 8 ps (10 ps at placement), and 3,838 of them have 20 to 50 ps of hold slack at FF at their own output, because they sit early on their paths. There is little to win here.
+- Clock gates open in ``idle``. Eight gates are open at all: four synthesized gates of 16 registers each always (``clockgate$_137`` to ``_140``), and the capture unit's gate with three below it in 0.18% of the cycles, once per sample. Their branches draw under 1 uW.
+
+The same breakdown of ``measure`` puts the rest of the increase in the FFT's dynamic power (+90 uW), which follows the same SLVT and upsized cells.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Saving it should give, 1.064 / 1.2 GHz
+     - Cost
+   * - SRAM clock gate: each SRAM wrapper clocks its macro through a clock gate whose enable is the access request (``rtl/ncs_sram_*.sv``). The SSS banks already have such a gate and keep it.
+     - ``idle`` 80 / 90 uW, ``measure`` 85 / 95 uW: the five trunk branches of the rings and the PSS SRAM, and the FFT work RAM in the 27% of ``measure`` cycles in which the FFT's gate is open without an access. The sign-off's SRAM estimate also loses most of its 15.7 mW of clock power in ``idle``.
+     - 7 clock gates, 0 flops, 0 cycles. The access request must now meet the gate's setup, a little ahead of the SRAM clock.
+   * - Small ends of the tree: after the tree is built, a clock buffer that drives four clock pins at most on a short net takes BUFx4 (``flow/cts_repair.tcl``).
+     - 40 / 45 uW in every workload
+     - no cells. A few ps on each such branch, which the repair after the tree sees.
+   * - Leakage recovery takes SLVT cells first, to RVT and then to LVT, and LVT cells last (``flow/leakage_recovery.tcl``).
+     - 30 to 60 uW of leakage in every workload, from the SLVT flops and logic at 10 to 30 ps of slack
+     - none. The floor stays 10 ps at 833 ps.
+   * - Routed wires as the sign-off extracts them: the hold repair after routing and the leakage recovery read the open extractor's SPEF at both corners (``flow/extract.tcl``), finding a of the review of 1.3.
+     - none of its own
+     - about 30 s of extraction per step
+   * - Report FIFO: the eight storage words get a gate of their own that opens on a push, so that only the pointers and the head are clocked while a word waits (``rtl/ncs_report_fifo.sv``).
+     - none in the workloads, whose consumer is always ready. About 0.08 mW while a word waits.
+     - 1 clock gate, 0 flops, 0 cycles
+
+Together these should bring ``idle`` to about 0.79 mW and ``measure`` to about 3.69 mW at 1.064 GHz. ``measure`` has the least room, so it decides whether a further cause must be taken.
+
+Two changes were weighed and not taken:
+
+- Clock cells in RVT. A layout with the leaf buffers and the synthesized gates in RVT (r27) saves about 60 uW of leakage, but it delays the mean register clock arrival by 34 ps, which is the reference of every port budget. The path from ``fe_valid`` into the capture unit's level-1 gate, whose clock arrives near the root, then lost 34 ps and missed setup after the repair, and the insertion delay came near its cap of 350 ps. With the unit gates of the RTL in RVT as well it missed by 90 ps.
+- Retiming the FFT's long adders and multipliers, which hold most of the SLVT. It would change the cycle counts of every transform, which the bench fixes.
+
+Finding a of the review of 1.3, hold at the capture SRAM inputs: the layout tool's extraction and the sign-off's differ at the ten worst pins in capacitance, not in resistance. ``scripts/spef_compare.py`` on r26 gives the clock nets of the SRAM branch 0.4 to 2.4 fF (up to 7%) more in the sign-off's file, mostly coupling, and the data nets into the pins 0.4 to 0.6 fF less. Wire and via resistance agree within 1%, since both take the platform's cut resistances. The layout tool's extraction options (coupling reach, context depth, coupling threshold) and its four older engine versions leave the table as it was. The open extractor, run on the routed DEF, writes the sign-off's SPEF exactly, so the flow now reads that.
+
 Test
 ----
 
@@ -439,6 +552,10 @@ Changes after freeze, each with the report that asked for it:
      - Design review R2-4: a weak cell that fades in the last half-frame of a search was timed up to 6 samples off, which the bench case ``fade`` shows on release 1.1.
    * - The report FIFO prepares both next values of every register that ``rpt_ready`` steers, so that ``rpt_ready`` is their last select, and its clock gate opens on a valid word (``rtl/ncs_report_fifo.sv``).
      - Sign-off of r22, the RTL of release 1.2 laid out at 833 ps: the worst endpoint was ``rpt_ready`` into the FIFO's count, -27.0 ps, with 47 endpoints behind the same port (plan, "Speed grade of 1.2 GHz").
+   * - Each SRAM wrapper clocks its macro through a clock gate opened by the access request, with ``scan_en`` as its test enable. The SSS banks keep the gates they had (``rtl/ncs_sram_*.sv`` and the units that place them).
+     - Power breakdown of r26, ``idle`` (section "Power recovery at both grades"): the capture rings and the PSS metric SRAM hang on the clock trunk and drew about 16 uW each in every cycle, none of them enabled in ``idle``.
+   * - The report FIFO's eight storage words get a clock gate of their own that opens on a push (``rtl/ncs_report_fifo.sv``).
+     - Design review R5-4: while a report waits for ``rpt_ready`` the FIFO's gate stays open, and ``u_report`` drew 0.112 mW against 0.009 mW without a waiting word on r26.
 
 The outline stays frozen through later changes. With the clock gates that synthesis now infers the netlist lost its hold multiplexers, so it fills 52.4% of the frozen core (r10) against the 54% at freeze, 57.4% after repair and the tree on the closing layout of release 1.0 (r13), 57.3% on that of release 1.1 (r18), and 57.5% on that of release 1.2 (r20), spare cells included. The layout check in CI holds the core to the frozen size and reports that share.
 
