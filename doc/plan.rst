@@ -515,6 +515,43 @@ Two changes were weighed and not taken:
 
 Finding a of the review of 1.3, hold at the capture SRAM inputs: the layout tool's extraction and the sign-off's differ at the ten worst pins in capacitance, not in resistance. ``scripts/spef_compare.py`` on r26 gives the clock nets of the SRAM branch 0.4 to 2.4 fF (up to 7%) more in the sign-off's file, mostly coupling, and the data nets into the pins 0.4 to 0.6 fF less. Wire and via resistance agree within 1%, since both take the platform's cut resistances. The layout tool's extraction options (coupling reach, context depth, coupling threshold) and its four older engine versions leave the table as it was. The open extractor, run on the routed DEF, writes the sign-off's SPEF exactly, so the flow now reads that.
 
+Results
+~~~~~~~
+
+The closing layout is r34, built from ``019184f``; ``runs/r27_power_recovery.rst`` gives every run and each change at both grades. Against r26, in uW of standard-cell power by the sign-off's power check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Planned saving, ``idle`` / ``measure`` at 1.064 GHz
+     - Measured, ``idle`` at 1.064 / 1.2 GHz
+     - Measured, ``measure`` at 1.064 / 1.2 GHz
+   * - SRAM clock gates (r35)
+     - 80 / 85
+     - -54.6 / -59.2
+     - +30.5 / +37.2
+   * - SLVT first in the recovery, on the sign-off's extraction (r36)
+     - 30 to 60 / 30 to 60
+     - -48.1 / -48.1
+     - -46.6 / -48.1
+   * - Small clock ends (r37)
+     - 40 / 40
+     - -39.3 / -44.8
+     - -36.6 / -41.6
+   * - Constraints read again on the routed parasitics, floor 11 ps, FIFO storage gate (r34)
+     - none
+     - +13.5 / +11.8
+     - -37.1 / -44.0
+   * - All
+     - 150 to 180 / 155 to 185
+     - -128.5 / -140.3
+     - -89.8 / -96.5
+
+Two things came out otherwise than planned. The SRAM gates alone raised ``measure``, since the layout around the new gates changed and the recovery of release 1.3 kept more SLVT on it; the changes after them won that back. And the recovery's floor of 10 ps gave +8.7 to +9.4 ps at sign-off at 833 ps, because the layout tool's timer reads the worst paths, into the report FIFO from ``rpt_ready``, up to 2.3 ps better than the sign-off (review case R6-1). The floor is now 11 ps, which keeps +10.2 ps at sign-off and costs about 13 uW of ``idle`` against r37.
+
+On r34, ``idle`` reads 0.826 mW at 1.064 GHz (826.4 uW, 0.3 uW over release 1.2's 826.1 uW) and 0.850 mW at 1.2 GHz, 140.3 uW under release 1.3 where 128.5 uW were needed. ``measure`` reads 3.777 mW at 1.064 GHz against 3.697 mW, and 4.189 mW at 1.2 GHz, 96.5 uW under release 1.3 where 89.8 uW were needed. ``full_load`` falls at both grades. Setup at 833 ps is +10.2 ps and hold at FF +7.7 ps. The ``idle`` and ``measure`` targets at 1.064 GHz and the ``measure`` share of 42.7% (44.7% on r34) are missed after changes at four causes, and stand in ``signoff/pending`` with what limits them: 3,628 SLVT cells that the 833 ps paths hold leak 352 of the 639 uW of leakage in ``idle``, the 31 trunk buffers above the level-1 gates draw 173 uW in every workload, and the FFT is busy in 87% of the ``measure`` window.
+
 Test
 ----
 
