@@ -327,6 +327,132 @@ cells).
      - 0 tracks
      - 0
      - 41,296 um2, 57%
+   * - r27
+     - as r26
+     - r26 with the leaf clock buffers and synthesized gates in RVT; rejected, the mean clock arrival moved 34 ps (``r27_power_recovery.rst``)
+     - -17 (flow)
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - 41,296 um2, 57%
+   * - r28
+     - SRAM clock gates
+     - the flow repairs hold and recovers leakage on the sign-off's extraction, SLVT cells first; ``idle`` 852.2 uW at 1.064 GHz
+     - +10.0 (833 ps)
+     - 0
+     - +8.1
+     - not recorded
+     - 0
+     - 41,296 um2, 57%
+   * - r29
+     - r28 and the FIFO's storage gate
+     - small clock ends (BUFx4); ``idle`` 822.5 uW
+     - +8.7 (833 ps)
+     - 0
+     - +7.7
+     - not recorded
+     - not recorded
+     - 41,296 um2, 57%
+   * - r30a
+     - as r29
+     - recovery floor 12 ps; ``idle`` 828.2 uW, ``measure`` 3,777.3 uW
+     - +10.7 (833 ps)
+     - 0
+     - +7.7
+     - not recorded
+     - not recorded
+     - 41,296 um2, 57%
+   * - r30b
+     - as r28
+     - small clock ends, floor 10 ps; ``idle`` 812.9 uW, ``measure`` 3,813.7 uW
+     - +9.4 (833 ps)
+     - 0
+     - +8.1
+     - not recorded
+     - 0
+     - 41,296 um2, 57%
+   * - r31
+     - as r29
+     - constraints read again on the routed parasitics, floor 10 ps; ``idle`` 822.8 uW
+     - +8.9 (833 ps)
+     - 0
+     - +7.7
+     - not recorded
+     - not recorded
+     - 41,296 um2, 57%
+   * - r31b
+     - as r29
+     - r31 with floor 11 ps; ``idle`` 826.4 uW, ``measure`` 3,776.6 uW
+     - +10.2 (833 ps)
+     - 0
+     - +7.7
+     - not recorded
+     - 0
+     - 41,296 um2, 57%
+   * - r32a
+     - as r29
+     - r31b with a routed hold margin of 8 ps in the repair after routing
+     - +8.7 (833 ps)
+     - 0
+     - +8.1
+     - not recorded
+     - not recorded
+     - 41,296 um2, 57%
+   * - r32b
+     - as r29
+     - hold margin 6 ps; stopped at the flow's final report
+     - +3.2 (flow)
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - 41,296 um2, 57%
+   * - r33
+     - as r29
+     - register floor 10.5 ps and port paths' floor 2 ps more; dropped unjudged
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - 41,296 um2, 57%
+   * - r34
+     - as r29, 59,296 cells by sign-off's count (``019184f``)
+     - r31b rebuilt; closing layout of release 1.4, ``idle`` 826.4 / 849.7 uW and ``measure`` 3,776.6 / 4,188.5 uW at 1.064 / 1.2 GHz (``r27_power_recovery.rst``)
+     - +10.2 (833 ps)
+     - 0
+     - +7.7
+     - 0 short (8 over the adjusted capacity, with free tracks)
+     - 0
+     - 41,296 um2, 57%
+   * - r35
+     - SRAM clock gates (``4e64992``)
+     - with the flow of 1.3; ``idle`` 900.3 uW, ``measure`` 3,896.9 uW
+     - +6.3 (833 ps)
+     - 0
+     - +7.5
+     - 0 short (26 over the adjusted capacity)
+     - 0
+     - 41,296 um2, 57%
+   * - r36
+     - as r28 (``016837c``)
+     - r28 rebuilt, same figures
+     - +10.0 (833 ps)
+     - 0
+     - +8.1
+     - 0 short (26 over the adjusted capacity)
+     - 0
+     - 41,296 um2, 57%
+   * - r37
+     - as r28 (``2617b5a``)
+     - r30b rebuilt, same figures
+     - +9.4 (833 ps)
+     - 0
+     - +8.1
+     - 0 short (24 over the adjusted capacity)
+     - 0
+     - 41,296 um2, 57%
 
 Records:
 
@@ -367,14 +493,18 @@ Records:
 - ``r22_speed_grade.rst``: the RTL of 1.2 laid out at 833 ps, the cause of
   its failing endpoints, the closing layout r26 of 1.3 at both grades, the
   hold gap at the SRAM data inputs on r26 and the release run.
+- ``r27_power_recovery.rst``: the power recovery of release 1.4, r27 to r37,
+  each change at both grades, the closing layout r34, the hold at the SRAM
+  data inputs after the flow's extraction change, the FIFO while a word
+  waits, and the release run.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
 frozen outline; r08 was the database of the first recorded whole sign-off, and
 r10 that of the second. r13 was the closing layout of release 1.0, and its
 power and IR drop by workload are in ``r13_workloads.rst``. r18 is the closing
-layout of release 1.1, r20 that of release 1.2, and r26 that of release 1.3,
-closed at 833 ps and signed off at both speed grades. ``ci_lanes.rst`` records the timing of the CI stages.
+layout of release 1.1, r20 that of release 1.2, r26 that of release 1.3,
+closed at 833 ps and signed off at both speed grades, and r34 that of release 1.4. ``ci_lanes.rst`` records the timing of the CI stages.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers
