@@ -230,7 +230,7 @@ The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8
 
 The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
 
-The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. On r26 the sign-off read 2.06% on VDD and 1.66% on VSS at the 1.064 GHz grade's full-load power of 61.5 mW, and 2.18% and 1.76% at the 1.2 GHz grade's 64.9 mW, so 2.73% and 2.20% at 1.25 times full load at 1.2 GHz, the larger of the two grades. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.73 of the 3% on VDD and 2.20 on VSS at the 1.2 GHz grade (2.57 and 2.07 at 1.064 GHz), and the chip's drop to the bumps must fit in the remaining 0.27% (1.7 mV) on VDD and 0.80% (5.0 mV) on VSS, because the drops of the levels add.
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. On r34 the sign-off read 1.81% on VDD and 1.61% on VSS at the 1.064 GHz grade's full-load power of 46.6 mW, and 1.91% and 1.63% at the 1.2 GHz grade's 48.0 mW, so 2.38% and 2.04% at 1.25 times full load at 1.2 GHz, the larger of the two grades. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.38 of the 3% on VDD and 2.04 on VSS at the 1.2 GHz grade (2.26 and 2.01 at 1.064 GHz), and the chip's drop to the bumps must fit in the remaining 0.62% (3.9 mV) on VDD and 0.96% (6.0 mV) on VSS, because the drops of the levels add.
 
 Routing
 -------
@@ -393,16 +393,16 @@ Estimates
 ---------
 
 - The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
-- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r26 it is 61.5 mW at full load at 1.064 GHz, of which 8.8 mW are standard cells, 19.7 mW SRAM Liberty power and 33.0 mW the fixed figure, and 64.9 mW at 1.2 GHz (9.8, 22.0 and 33.0 mW).
-- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r26 gives 38.9 mW at full load (10 SRAMs enabled), 22.4 mW in ``measure`` (6) and 2.1 mW in ``idle`` (none) at 1.064 GHz, and 39.9, 22.8 and 2.1 mW at 1.2 GHz. An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
+- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r34 it is 46.6 mW at full load at 1.064 GHz, of which 8.4 mW are standard cells, 5.1 mW SRAM Liberty power and 33.0 mW the fixed figure, and 48.0 mW at 1.2 GHz (9.4, 5.6 and 33.0 mW). The SRAM Liberty power fell from 19.7 mW on r26 because each SRAM's clock now stops when it is not accessed.
+- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r34 gives 38.5 mW at full load (10 SRAMs enabled), 22.3 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none) at 1.064 GHz, and 39.5, 22.7 and 2.0 mW at 1.2 GHz. An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
 - ``make workload-reports`` prints both totals for each workload (``scripts/power_units.py table``). Both rest on assumed SRAM power, so they and the IR drop are estimates. The power shares count standard cells only.
 - The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
 
 Open items and known weaknesses
 -------------------------------
 
-- On r26, the closing layout of release 1.3, the sign-off's size, timing, clock, electrical, power and IR checks pass at both grades, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 44.0% of ``full_load`` at 1.064 GHz against 45% (3.910 of 8.890 mW, ``scripts/power_share.py``) and 43.6% at 1.2 GHz. ``README.md`` gives every target against its result.
+- On r34, the closing layout of release 1.4, the sign-off's size, timing, clock, electrical, power and IR checks pass at both grades, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 44.7% of ``full_load`` at 1.064 GHz against 45% (3.780 of 8.460 mW, ``scripts/power_share.py``) and 44.4% at 1.2 GHz. ``README.md`` gives every target against its result.
 - The SRAMs have typical timing views only, so their paths are estimates at every corner (see Estimates).
-- Hold slack at FF on r26 is +5.8 ps in both modes, worst at the SRAM data input ``u_capture.g_ring[1].u_ring.u_ram/wd_in[94]``. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
-- The flow's own extraction reads hold at the capture SRAM data inputs 0.1 to 5.9 ps better than the sign-off's on r26, 3.4 ps at the worst pin (``runs/r22_speed_grade.rst``).
+- Hold slack at FF on r34 is +7.7 ps in both modes. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
+- The flow repairs hold after routing and recovers leakage on the sign-off's extraction of the routed DEF, so the two read the same hold at every capture SRAM data input on r34, +9.81 ps at the worst (``runs/r27_power_recovery.rst``); on r26 the flow's own extraction read them up to 5.9 ps better.
 - A PSS lag is still chosen per half-frame on the 2-sample grid of the decimated correlation, and for a cell near the noise in every half-frame it can still be up to 6 samples off (``doc/plan.rst``, Known weaknesses).
