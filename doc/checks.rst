@@ -246,6 +246,8 @@ The 1.2 GHz grade runs the same bench with ``clk`` at 833 ps and ``pclk`` unchan
 
 On the RTL of release 1.3 the mutant check at 1.064 GHz catches 29 of 30 over all modules and 18 of 20 in control logic, with three survivors listed below: the PSS bit 0 of ``LAST_READ`` (draw 1), the SSS lane condition ``seq_run && seq_odd`` inverted (draw 96) and the FFT last-stage gate enable stuck at 1 (draw 106). The report FIFO change (``doc/plan.rst``, "Speed grade of 1.2 GHz") made no new survivor. The APB unit bench, which drives the report stream, passes unchanged on the new FIFO, and no other unit bench changed. At 1.2 GHz the release run of ``make signoff`` (release commit ``5e4b5fe``) catches 29 of 30 and 17 of 20, with the same three survivors and a fourth, draw 101: ``!ctx_ack`` stuck at 1 in ``rtl/ncs_sched_context.sv``, line 98, which the ``core_reset`` case catches only at 1.064 GHz, as above. The locked bench cannot catch it at 833 ps, since its core reset release then falls outside the 7-cycle window in which the second context request shows at the ports. It stays listed as a survivor of the 1.2 GHz grade.
 
+On the RTL of release 1.4, with the SRAM clock gates and the report FIFO's storage gate (``doc/plan.rst``, "Power recovery at both grades"), the release run of ``make signoff`` (release commit ``a748cd3``) catches 28 of 30 over all modules and 18 of 20 in control logic at 1.064 GHz, and 28 of 30 and 17 of 20 at 1.2 GHz. The RTL change moved the draw: the survivors are draws 1 (the PSS bit 0 of ``LAST_READ``), 26 (the reset of the request synchronizer's second stage in ``ncs_regs`` stuck at 0), 96 and 106, each listed below with the reason no output shows it, and at 1.2 GHz draw 101 as in 1.3. Draw 21, a capture SRAM gate's enable stuck at 1 at the macro's ``ce_in``, was set aside by the sign-off's rule for a RAM's idle pins and redrawn; the wrapper's assertion reports it in every bench run, and the fault ``sram_enable_idle`` shows that check live. Draw 24, ``u_core_reset.stage1`` inverted, hung the ``backpressure`` run and is not among the survivors. The bench is locked for release 1.4, so no case was added for the survivors.
+
 Survivors
 ~~~~~~~~~
 

@@ -47,12 +47,12 @@ Views
 The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The SPEF is in ns and pF.
 
 - The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The ASAP7 kit has one set of RC rules, and the sign-off times both its slow and its fast corner with them. There is no min RC corner, so ``ncs_top.min.spef`` is the same extraction as ``ncs_top.max.spef``, with one comment line at its top that says so. The two names are kept for tools that expect a max and a min file. On r18 the extraction equals the sign-off's parasitics byte for byte, apart from the date line.
-- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_pss.entry_position[1][0][7]`` on ``clk`` and ``u_apb.bridge_wdata[28]`` on ``pclk``. At FF that ``clk`` register is 1.8 ps ahead of the mean, which the sign-off, choosing again at each corner, does not see.
+- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_report.head[21]`` on ``clk`` and ``u_apb.apb_prdata[15]`` on ``pclk`` on r34. The sign-off chooses the register again at each corner.
 - The models are written one corner to a session, since with several corners loaded the fast model gets the slow delays. They come from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the clock port's driver into every arc. Their delays include the block's derates (5%, and 10% on the SRAMs). Shift timing is in the shift SDC only.
 - The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
 - The GDS holds the SRAMs as empty cells, because the platform has no layout of them. The chip's GDS merge must supply them.
 
-Views of r26, as ``make views`` printed them:
+Views of r34 (release 1.4), as ``make views`` printed them:
 
 .. list-table::
    :header-rows: 1
@@ -61,22 +61,22 @@ Views of r26, as ``make views`` printed them:
      - Size
      - Content
    * - GDS
-     - 90.4 MB
-     - 356 cells, 43 layers, 934,873 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
+     - 90.2 MB
+     - 365 cells, 43 layers, 933,540 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
    * - LEF
      - 39 kB
      - 219 signal pins (186 on M4, 33 on M5), VDD with 38 and VSS with 39 shapes on M8 and M9, obstructions on M1 to M7
    * - Netlist
      - 8.8 MB
-     - 70,905 cells and 11 SRAMs, 75,402 nets
+     - 71,080 cells and 11 SRAMs, 75,587 nets
    * - SPEF, each
-     - 101.8 MB
+     - 101.5 MB
      - every net of the netlist with more than one pin
    * - SDC, ``func``, ``func_1g2`` and ``shift``
-     - 93 to 94 kB each
-     - setup slack +98.7 ps (``func``, 940 ps), +10.1 ps (``func_1g2``, 833 ps) and +2,189.9 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
+     - 90 kB each
+     - setup slack +116.0 ps (``func``, 940 ps), +10.2 ps (``func_1g2``, 833 ps) and +2,187.2 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
    * - Liberty, each corner
-     - 182 kB
+     - 181 kB
      - 219 pins, 318 timing groups of 636 arcs, from the 940 ps constraints. An arc does not depend on the period, so the models serve both grades.
    * - Scan chains
      - 562 kB
