@@ -4,7 +4,7 @@
 
 ![Routed block, cells colored by unit](runs/ncs_units.png)
 
-The picture is drawn from the closing layout r26 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups. Each unit sits by the memories it reads and writes: the PSS correlator by its metric SRAM on the west edge, the FFT around its work memory, the scheduler under its context SRAM, and the SSS metric path under the four metric SRAMs. The SSS lane array and the FFT's radix-8 lanes are the exceptions, placed by the data they take in (`doc/integration.rst`, Unit placement).
+The picture is drawn from the closing layout r34 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups. Each unit sits by the memories it reads and writes: the PSS correlator by its metric SRAM on the west edge, the FFT around its work memory, the scheduler under its context SRAM, and the SSS metric path under the four metric SRAMs. The SSS lane array and the FFT's radix-8 lanes are the exceptions, placed by the data they take in (`doc/integration.rst`, Unit placement).
 
 ## Targets and results
 
@@ -30,41 +30,46 @@ Every figure comes from the run and commit named in its row, on the closing layo
 | Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 59,296 at 24 lanes | 59,296 | sign-off on r34 | `019184f` | `synth_cells` |
 | SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `019184f` | `bench_sss_symbol_cycles` |
 | Router violations | none | none | same layout | flow on r34 | `019184f` | |
-| DRC, LVS, gate-level runs, faults | pass | release run of `make signoff` on r34 (Releases) | release run of `make signoff` on r34 (Releases) | release run of 1.4 | | |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | release run of `make signoff` (Releases) | release run of `make signoff` (Releases) | release run of 1.4 | | |
+| DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 2 of 2 | release run of `make signoff` on r34 | `a748cd3` | |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | release run of `make signoff` | `a748cd3` | |
 
-Power, window and energy of each workload at both grades of 1.3, beside release 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports` on r26, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz):
+Power, window and energy of each workload at both grades of 1.4, beside releases 1.3 and 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz; r34 at commit `019184f`):
 
-| Workload | 1.2 (r20), 1.064 GHz | 1.3 (r26), 1.064 GHz | 1.3 (r26), 1.2 GHz |
-|---|---|---|---|
-| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ | 3.866 mW, 3,287 ns, 181.4 nJ | 4.285 mW, 2,917 ns, 168.5 nJ |
-| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ | 8.788 mW, 30,464 ns, 1,873.2 nJ | 9.837 mW, 27,029 ns, 1,753.1 nJ |
-| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ | 0.955 mW, 10,419 ns, 517.6 nJ | 0.990 mW, 9,244 ns, 476.4 nJ |
+| Workload | 1.2 (r20), 1.064 GHz | 1.3 (r26), 1.064 GHz | 1.3 (r26), 1.2 GHz | 1.4 (r34), 1.064 GHz | 1.4 (r34), 1.2 GHz |
+|---|---|---|---|---|---|
+| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ | 3.866 mW, 3,287 ns, 181.4 nJ | 4.285 mW, 2,917 ns, 168.5 nJ | 3.777 mW, 3,287 ns, 132.7 nJ | 4.189 mW, 2,917 ns, 119.8 nJ |
+| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ | 8.788 mW, 30,464 ns, 1,873.2 nJ | 9.837 mW, 27,029 ns, 1,753.1 nJ | 8.436 mW, 30,464 ns, 1,418.1 nJ | 9.445 mW, 27,029 ns, 1,298.2 nJ |
+| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ | 0.955 mW, 10,419 ns, 517.6 nJ | 0.990 mW, 9,244 ns, 476.4 nJ | 0.826 mW (826.4 uW, against 826.1 uW on r20), 10,419 ns, 367.2 nJ | 0.850 mW, 9,244 ns, 326.0 nJ |
+| `idle` share, `scripts/power_share.py` | 9.8% | 11.2% | 10.3% | 10.2% | 9.3% |
+| `measure` share, `scripts/power_share.py` | 42.7% | 44.0% | 43.6% | 44.7% | 44.4% |
 
-By the specification's SRAM assumption (3 mW for an enabled SRAM, 0.1 mW for another), full load takes 38.9 mW at 1.064 GHz and 39.9 mW at 1.2 GHz (estimates, 10 of 11 SRAMs enabled).
+Against 1.3, `idle` falls by 128.5 uW at 1.064 GHz and 140.3 uW at 1.2 GHz, `measure` by 89.8 and 96.5 uW, and `full_load` by 352 and 392 uW. The energy fell more than the power, since the SRAMs' Liberty power, which the energy counts, lost most of its clock power to the SRAM gates.
+
+By the specification's SRAM assumption (3 mW for an enabled SRAM, 0.1 mW for another), full load takes 38.5 mW at 1.064 GHz and 39.5 mW at 1.2 GHz (estimates, 10 of 11 SRAMs enabled).
 
 The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included. The shares in the table above come from `scripts/power_share.py`, which times the same windows with its own activity mapping.
 
 ## Status
 
-Release 1.3 (commit `5e4b5fe`, closing layout r26) is signed off at both grades: `make signoff` from a clean checkout gives SIGNOFF PASS for `ncs` at 1.064 GHz and for `ncs_1g2` at 1.2 GHz on the same layout, with 15 of 15 figures agreeing in each grade's column (recorded under Releases below).
+Release 1.4 (commit `a748cd3`, closing layout r34) is signed off at both grades: `make signoff` from a clean checkout gives SIGNOFF PASS for `ncs` at 1.064 GHz and for `ncs_1g2` at 1.2 GHz on the same layout, with 16 of 16 figures agreeing in each grade's column (recorded under Releases below). It wins back most of the power that closing at 833 ps cost release 1.3, with the margins of 1.3 kept; three power targets of the release are missed by the figures listed under Open.
 
-Changed since 1.2:
+Changed since 1.3:
 
-- A 1.2 GHz speed grade (833 ps) on the same layout, with its own constraints (`constraints/ncs_func_1g2.sdc`), sign-off configuration (`signoff/ncs_1g2.toml`) and bench clock (`design_1g2.json`). The layout closes at 833 ps, and `make signoff` and CI check both grades (`doc/plan.rst`, "Speed grade of 1.2 GHz").
-- The layout times `scan_en` with one core period instead of 40% of it. At 833 ps the tighter budget took the repair after the clock tree away from the real paths, and 1,208 endpoints missed by up to 27.0 ps (r22).
-- The report FIFO prepares both next values of every register that `rpt_ready` steers, which gains 2.3 ps on that port's paths at 833 ps (r25 against r23). No flop or cycle changes.
-- The leakage recovery after routing takes flops too, checks hold after each batch, and gives an SLVT cell its LVT twin where the RVT twin does not fit. Closing at 833 ps had moved the `measure` share at 1.064 GHz to 45.1%. It reads 44.0% on r26.
-- The fault `context_request_twice` is planted at the 1.064 GHz grade only, because the locked bench catches it only at that clock (`doc/checks.rst`).
-- The hand-off views hold the constraints of both grades.
+- Each SRAM wrapper clocks its macro through a clock gate opened by the access request, so the five SRAMs that hung on the clock trunk (the four capture rings and the PSS metric SRAM) stop when they are not used. `idle` fell by 54.6 uW at 1.064 GHz (r35 against r26).
+- The flow repairs hold after routing and recovers leakage on the routed DEF extracted as the sign-off extracts it, so the two read the same hold at the capture SRAM data inputs (they were up to 5.9 ps apart on r26). The recovery takes SLVT cells first, to RVT and then to LVT, and LVT cells last, and keeps 11 ps of setup slack at 833 ps. The constraints are read again on the routed parasitics, so that the port budgets count from the register that the sign-off picks (review case R6-1).
+- Clock buffers that drive four clock pins at most on a short net take BUFx4 after the tree is built: 44.7 uW less clock power in `idle` (r37 against r36). Insertion rises to 331.9 ps and skew to 60.4 ps, within 350 and 80 ps.
+- The report FIFO's eight storage words have a clock gate of their own, opened by a push, so they stop while a report waits for `rpt_ready` (review case R5-4 of 1.3): about 0.055 mW at 1.064 GHz while a word waits.
+- Against 1.3, `idle` falls by 128.5 uW at 1.064 GHz and 140.3 uW at 1.2 GHz, and `measure` by 89.8 and 96.5 uW, with setup at 833 ps at +10.2 ps and hold at +7.7 ps (`runs/r27_power_recovery.rst`). The bench is unchanged, and every bench output stays bit-exact.
 
-Open:
+Open (`signoff/pending` lists the first three):
 
+- `idle` at 1.064 GHz reads 0.8264 mW against release 1.2's 0.8261 mW, 0.3 uW over, after changes at four causes. The layouts that read less (812.9 uW on r37) kept under +10 ps of setup at 833 ps. The 1.2 GHz target for `idle` is met.
+- `measure` at 1.064 GHz reads 3.777 mW against 3.697 mW. The FFT is busy in 87% of its window, and its dynamic power and the SLVT cells of its 833 ps paths hold most of the rest; retiming it would change the cycle counts that the locked bench fixes. The 1.2 GHz target for `measure` is met.
+- The `measure` share reads 44.7% at 1.064 GHz against release 1.2's 42.7% (45% is the specification's limit, which holds).
+- While a report waits for `rpt_ready`, the scheduler's level-1 gate stays open: the block draws 0.48 mW more at 1.064 GHz and 0.55 mW more at 1.2 GHz, 0.43 and 0.48 mW of it in `u_sched` (r30a). No power workload holds `rpt_ready` low.
 - The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
-- The flow reads hold at the capture SRAM data inputs up to 5.9 ps better than the sign-off (9.27 against 5.84 ps at the worst pin of r26, 8.60 ps at the flow's worst), because the two extract the same layout differently (`runs/r22_speed_grade.rst`). Every hold check passes at sign-off.
 - The bench runs take about 60 to 120 s together, depending on the load of the machine, against the sign-off's aim of 40 s: `search16` alone needs 6.15 million cycles at the minimum sample spacing (`doc/checks.rst`).
-- On the RTL of 1.3 the mutant check catches 29 of 30 and 18 of 20 at 1.064 GHz, and 29 of 30 and 17 of 20 at 1.2 GHz. Three survivors (1, 96 and 106) are listed in `doc/checks.rst` with the reason no output shows them. The fourth at 1.2 GHz, draw 101 (`!ctx_ack` stuck at 1), is a real defect that the locked bench catches only at 1.064 GHz. The fault `context_request_twice`, which plants it, is therefore planted at 1.064 GHz only.
-- The FIFO's clock now runs while a report waits for `rpt_ready`, about 81 uW at 1.064 GHz and 91 uW at 1.2 GHz, which no power workload shows (review case R5-4).
+- On the RTL of 1.4 the mutant check catches 28 of 30 and 18 of 20 at 1.064 GHz, and 28 of 30 and 17 of 20 at 1.2 GHz. Four survivors (1, 26, 96 and 106) are listed in `doc/checks.rst` with the reason no output shows them. At 1.2 GHz, draw 101 (`!ctx_ack` stuck at 1) is a real defect that the locked bench catches only at 1.064 GHz, and the fault `context_request_twice`, which plants it, is planted at 1.064 GHz only, as in 1.3.
 
 ## Releases
 
@@ -72,10 +77,25 @@ Each release is named by its commit. Tags are not relied on, since a checkout ma
 
 | Release | Commit | Closing layout | Built from | Sign-off |
 |---|---|---|---|---|
+| 1.4 | `a748cd3` | r34 | `019184f` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 16 of 16 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.3 | `5e4b5fe` | r26 | `8637ac5` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 15 of 15 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.2 | `b049495` | r20 | `9eeedca` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (recorded below). `make views` fails on `b049495` at the spare flops' unclocked pins; the views of 1.2 come from `03a178b`, whose read-back accepts them, on the same layout |
 | 1.1 | `d833f9b` | r18 | `b502dc7` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (`705f443`) |
 | 1.0 | `bb9816f` | r13 | `bb9816f` | whole sign-off on r13: SIGNOFF PASS; the project's `measure` share read 56.1% against 45%, so 1.0 missed that target |
+
+Release 1.4 is commit `a748cd3`. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it, beside a copy of the lock. It rebuilt the layout from the RTL to GDS, and the final DEF and netlist are byte for byte those of r34 (MD5 `a7d2191c7298...` and `7989a0a019ba...`). It then ran the whole sign-off of both grades beside the project's own checks in 177 minutes, recorded the figures of both in `runs/signoff.csv`, and compared the table above with each grade's column. The results:
+
+- Gate-level runs: 24 of 24 items at each grade.
+- DRC and LVS: pass.
+- Faults: 3 of 3 caught at 1.064 GHz, and 2 of 2 at 1.2 GHz, where `context_request_twice` is not planted.
+- Mutants: 28 of 30 and 18 of 20 caught at 1.064 GHz, and 28 of 30 and 17 of 20 at 1.2 GHz.
+
+`make views` then ran on the same checkout and passed in 20 minutes. Its read-back at SS gives +116.0 ps in `func`, +10.2 ps in `func_1g2` and +2,187.2 ps in `shift`. The last lines of `make signoff`:
+
+```
+make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 16 of 16 figures agree
+make signoff: SIGNOFF PASS ncs_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 2 passed and 0 failed; compare_figures: 16 of 16 figures agree
+```
 
 Release 1.3 is commit `5e4b5fe`. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it, beside a copy of the lock. It rebuilt the layout from the RTL to GDS, and the final DEF and netlist are byte for byte those of r26 (MD5 `297852bef22f...` and `e2e4040f17d2...`). It then ran the whole sign-off of both grades beside the project's own checks in 127 minutes, recorded the figures of both in `runs/signoff.csv`, and compared the table above with each grade's column. The results:
 
@@ -97,7 +117,7 @@ Release 1.2 is commit `b049495`. `make signoff SIGNOFF_FLAGS=--record` ran on a 
 make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 15 of 15 figures agree
 ```
 
-The run records of the closing layouts, with the worst paths of each mode, are `runs/r22_speed_grade.rst` (1.3), `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
+The run records of the closing layouts, with the worst paths of each mode, are `runs/r27_power_recovery.rst` (1.4), `runs/r22_speed_grade.rst` (1.3), `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
 
 ## Layout of the repository
 
