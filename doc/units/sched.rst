@@ -111,7 +111,7 @@ Reports leave during the window, one context at a time in context order, because
 
 .. list-table:: Full-load run with ``CFG_MEASURE`` = 0x01
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - LANES
      - 24
