@@ -884,7 +884,7 @@ module ncs_sched (
         ST_CHECK: begin
           last_repetition <= repetitions - 5'd1;
           last_swap <= spacing_odd && !repetitions[0];
-          if (count == 7'd0 || ({1'b0, first} + count) > 7'd64) begin
+          if (count == 7'd0 || ({2'd0, first} + {1'b0, count}) > 8'd64) begin
             report_word_q <= {4'd15, first, 4'd1, op, 47'd0};
             push_return <= ST_DONE;
             state <= ST_PUSH;

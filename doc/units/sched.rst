@@ -183,6 +183,6 @@ Engine model
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/sched/run.py`` runs the scheduler against timing stand-ins of the other units and compares its reports, its transforms and its CRS symbols with the engine model. The stand-ins check the FFT order, the X buffers, the capture timing and the FIFO, and the run covers a search, shared windows with measurement of masked symbols, three repetitions, two repetitions with measurement of every symbol, the error cases, a refused command, a measurement with a symbol mask and APB reads during jobs.
+``tests/unit/sched/run.py`` runs the scheduler against timing stand-ins of the other units and compares its reports, its transforms and its CRS symbols with the engine model. The stand-ins check the FFT order, the X buffers, the capture timing and the FIFO, and the run covers a search, shared windows with measurement of masked symbols, three repetitions, two repetitions with measurement of every symbol, the error cases, a refused command, a measurement with a symbol mask and APB reads during jobs. After the program, every detection and measurement command with a count of 0 or a range past context 63 (12,224 commands, and one more with a found cell in context 63) must give exactly one job error report with code 1 and start no unit.
 
 The run is made twice. The second time ``scan_en`` holds the clock gates open, and the bench checks that no register below the level-1 gate moves in a cycle of a job in which that gate's enable is low. Both runs must leave the same logs.

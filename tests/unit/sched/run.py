@@ -26,11 +26,13 @@ SOURCES = [
 
 # PROGRAM ENTRY KINDS OF THE BENCH
 CFG_SEARCH, CFG_DETECT, CFG_MEASURE, COMMAND, CONTEXT_WRITE, CONTEXT_READ = range(1, 7)
+CHECKED_COMMAND = 8
 REGISTER_KINDS = {
     "cfg_search": CFG_SEARCH,
     "cfg_detect": CFG_DETECT,
     "cfg_measure": CFG_MEASURE,
     "command": COMMAND,
+    "checked_command": CHECKED_COMMAND,
 }
 TIME_SCALE = 30000
 
@@ -192,8 +194,43 @@ def scenario(engine, stand_ins, samples):
 RESET_REPORTS = [(15 << 60) | (10 << 54) | (1 << 50) | (2 << 47),
                  (15 << 60) | (4 << 54) | (2 << 50) | (2 << 47)]
 
+# Job ended, report pushed, job error pushed
+ERROR_EVENTS = 0x83
 
-def write_inputs(folder, program, stand_ins, end):
+
+def range_checks(engine, time):
+    """Commands with an empty range or one past context 63, each issued from idle after the core reset."""
+    model = engine.Engine(np.zeros((1, 2), dtype=np.int64), np.zeros(1, dtype=bool))
+    program = []
+    checks = []
+
+    def write(writes):
+        program.append((time, writes))
+        for register, value in writes:
+            model.write(time, register, value)
+
+    def check(word):
+        before = len(model.reports)
+        model.write(time, "command", word)
+        program.append((time, [("checked_command", word)]))
+        checks.append((word, model.reports[before:]))
+
+    # Found cell in context 63 with a count whose 7-bit sum with first wraps
+    # to 0. The cell is freed again so that no later command finds work.
+    context = 0x800 + 32 * 63
+    write([(context + 0, 1 | (engine.FOUND << 1) | (1 << 3)), (context + 8, time + 3000)])
+    check(command_word(engine.OP_DETECT, 63, 65))
+    write([(context + 0, 0)])
+
+    # Every empty or overlong range
+    for op in (engine.OP_DETECT, engine.OP_MEASURE):
+        for first in range(64):
+            for count in [0] + list(range(65 - first, 128)):
+                check(command_word(op, first, count))
+    return program, checks
+
+
+def program_lines(program):
     lines = []
     for time, writes in program:
         for register, value in writes:
@@ -201,7 +238,13 @@ def write_inputs(folder, program, stand_ins, end):
                 lines.append(f"{time} {CONTEXT_WRITE} {(register - 0x800) >> 2} {value & 0xFFFFFFFF}")
             else:
                 lines.append(f"{time} {REGISTER_KINDS[register]} 0 {value & 0xFFFFFFFF}")
+    return lines
+
+
+def write_inputs(folder, program, checks_program, stand_ins, end):
+    lines = program_lines(program)
     lines.append(f"{end} 7 0 {command_word(3, 4, 6)}")
+    lines += program_lines(checks_program)
     lines.append(f"{end + 20000} 0 0 0")
     (folder / "program.txt").write_text("\n".join(lines) + "\n")
     (folder / "peaks.txt").write_text(
@@ -216,15 +259,25 @@ def read_log(path):
     return [line.split() for line in path.read_text().splitlines() if line.strip()]
 
 
+def describe(outcome):
+    if outcome is None:
+        return "-"
+    word, starts, events, reports = outcome
+    return (f"{word:08x} starts {starts} events {events:02x} reports "
+            + (" ".join(f"{report:016x}" for report in reports) or "none"))
+
+
 def main():
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     stand_ins = StandIns(seed)
     engine = load_engine(stand_ins)
     model, program, end = scenario(engine, stand_ins, 400000)
     expected = model.reports + RESET_REPORTS
+    checks_program, checks = range_checks(engine, end + 1000)
+    check_reports = [word for _, words in checks for word in words]
 
     BUILD.mkdir(parents=True, exist_ok=True)
-    write_inputs(BUILD, program, stand_ins, end)
+    write_inputs(BUILD, program, checks_program, stand_ins, end)
     subprocess.run(
         ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal", "--top-module", "tb_sched",
          "-Mdir", str(BUILD / "obj"), "-o", "tb_sched"] + [str(source) for source in SOURCES],
@@ -241,8 +294,13 @@ def main():
         print(run.stdout[-3000:], run.stderr[-3000:])
         failures += 0 if run.returncode == 0 else 1
 
-        # Reports
-        actual = [int(fields[0], 16) for fields in read_log(BUILD / "reports.txt")]
+        # Reports, those of the range checks last
+        logged = [int(fields[0], 16) for fields in read_log(BUILD / "reports.txt")]
+        actual = logged[:len(expected)]
+        if logged[len(expected):] != check_reports:
+            failures += 1
+            print(f"range check reports differ: {len(logged) - len(expected)} from the RTL, "
+                  f"{len(check_reports)} expected")
         if actual != expected:
             failures += 1
             print(f"reports differ: {len(actual)} from the RTL, {len(expected)} expected")
@@ -276,13 +334,33 @@ def main():
             failures += 1
             print("sweep swaps differ", sweeps, sweeps_wanted)
 
+        # Range checks, one line per command
+        command_log = read_log(BUILD / "command_log.txt")
+        wrong = 0
+        for index in range(max(len(command_log), len(checks))):
+            got = None
+            if index < len(command_log):
+                fields = command_log[index]
+                got = (int(fields[0], 16), int(fields[1]), int(fields[2], 16), [int(word, 16) for word in fields[3:]])
+            want = (checks[index][0], 0, ERROR_EVENTS, checks[index][1]) if index < len(checks) else None
+            if got != want:
+                wrong += 1
+                if wrong <= 8:
+                    print(f"  command {index}")
+                    print(f"    RTL   {describe(got)}")
+                    print(f"    model {describe(want)}")
+        if wrong:
+            failures += 1
+            print(f"range checks: {wrong} of {len(checks)} commands differ")
+
         logs[mode] = [(BUILD / name).read_text()
-                      for name in ("reports.txt", "fft.txt", "sss_log.txt", "crs_log.txt")]
+                      for name in ("reports.txt", "fft.txt", "sss_log.txt", "crs_log.txt", "command_log.txt")]
     if logs["gated"] != logs["open"]:
         failures += 1
         print("logs differ between the gated and the open run")
 
-    print(f"{len(expected)} reports, {len(wanted)} transforms, {len(crs_wanted)} CRS symbols")
+    print(f"{len(expected)} reports, {len(wanted)} transforms, {len(crs_wanted)} CRS symbols, "
+          f"{len(checks)} range checks")
     print("PASS" if failures == 0 else "FAIL")
     return 1 if failures else 0
 

@@ -83,6 +83,7 @@ module tb_sched;
   int fft_file;
   int sss_file;
   int crs_file;
+  int command_file;
   int errors = 0;
   logic [31:0] peak_table [12][4];
   logic [31:0] sss_table [64][3];
@@ -384,6 +385,9 @@ module tb_sched;
     int file;
     int code;
     int idle_cycles;
+    int starts;
+    logic [7:0] seen_events;
+    logic [63:0] pushed [$];
 
     if (!$value$plusargs("folder=%s", folder)) folder = ".";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -408,6 +412,7 @@ module tb_sched;
     fft_file = $fopen({folder, "/fft.txt"}, "w");
     sss_file = $fopen({folder, "/sss_log.txt"}, "w");
     crs_file = $fopen({folder, "/crs_log.txt"}, "w");
+    command_file = $fopen({folder, "/command_log.txt"}, "w");
 
     repeat (5) @(negedge clk);
     reset = 1'b0;
@@ -458,6 +463,29 @@ module tb_sched;
           @(negedge clk);
           cmd_valid = 1'b0;
         end
+        8: begin
+          // Command issued once the scheduler is idle and logged with the
+          // reports, events and unit starts of its job
+          while (status[0]) @(negedge clk);
+          cmd_word = 32'(value);
+          cmd_valid = 1'b1;
+          @(negedge clk);
+          cmd_valid = 1'b0;
+          starts = 0;
+          seen_events = '0;
+          pushed.delete();
+          forever begin
+            starts += int'(cap_arm) + int'(search_start) + int'(fft_start) + int'(sss_start) + int'(crs_start)
+                      + int'(crs_symbol) + int'(crs_finish);
+            seen_events |= events;
+            if (report_push) pushed.push_back(report_word);
+            if (!status[0]) break;
+            @(negedge clk);
+          end
+          $fwrite(command_file, "%08x %0d %02x", cmd_word, starts, seen_events);
+          foreach (pushed[i]) $fwrite(command_file, " %016x", pushed[i]);
+          $fwrite(command_file, "\n");
+        end
         default: begin
         end
       endcase
@@ -472,6 +500,7 @@ module tb_sched;
     $fclose(fft_file);
     $fclose(sss_file);
     $fclose(crs_file);
+    $fclose(command_file);
     $display("bench finished at sample %0d with %0d errors", sample_time, errors);
     $display("level-1 gate enable low in %0d cycles of a job, %0d of them waiting for an event", shut_cycles,
              event_cycles);
