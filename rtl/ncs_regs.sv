@@ -90,7 +90,7 @@ module ncs_regs (
   logic [31:0] wdata_q;
 
   logic        irq_enable;
-  logic [20:0] command;
+  logic [15:0] command;              // count, first and op; bits 7:3 are reserved
   logic [7:0]  int_status;
   logic [7:0]  int_enable;
   logic [20:0] search;
@@ -151,7 +151,7 @@ module ncs_regs (
         read_value = {31'd0, irq_enable};
       end
       ADDR_COMMAND: begin
-        read_value = {11'd0, command};
+        read_value = {11'd0, command[15:3], 5'd0, command[2:0]};
       end
       ADDR_STATUS: begin
         read_only = 1'b1;
@@ -335,7 +335,7 @@ module ncs_regs (
     end else begin
       cmd_valid <= register_write & (word == ADDR_COMMAND);
       if (register_write && word == ADDR_COMMAND) begin
-        command <= wdata_q[20:0];
+        command <= {wdata_q[20:8], wdata_q[2:0]};
       end
     end
   end
@@ -374,7 +374,7 @@ module ncs_regs (
   end
 
   // OUTPUTS
-  assign cmd_word = {11'd0, command};
+  assign cmd_word = {11'd0, command[15:3], 5'd0, command[2:0]};
   assign cfg_search = {11'd0, search};
   assign cfg_detect = {24'd0, detect};
   assign cfg_measure = measure;

@@ -29,7 +29,7 @@ Register map
      - ``COMMAND``
      - RW
      - 0
-     - [2:0] ``op`` (1 search, 2 detect, 3 measure), [13:8] ``first`` context, [20:14] ``count`` (1 to 64). A write issues the command to the scheduler. A read returns the last command written.
+     - [2:0] ``op`` (1 search, 2 detect, 3 measure), [13:8] ``first`` context, [20:14] ``count`` (1 to 64). A write issues the command to the scheduler. A read returns the fields of the last command written.
    * - 0x00C
      - ``STATUS``
      - R

@@ -516,16 +516,20 @@ module tb_apb;
     if (cmd_pulses != pulses_before + 1) begin
       fail($sformatf("%0d command pulses for one write", cmd_pulses - pulses_before));
     end
-    expect_value("cmd_word", cmd_last, 32'h001F_FFFF);
-    apb_check(COMMAND, 32'h001F_FFFF);
+    // Bits 7:3 and 31:21 are reserved: neither kept, passed on nor read back.
+    expect_value("cmd_word", cmd_last, 32'h001F_FF07);
+    apb_check(COMMAND, 32'h001F_FF07);
+    apb_write(COMMAND, 32'h0000_00F8);
+    expect_value("cmd_word", cmd_last, 32'h0000_0000);
+    apb_check(COMMAND, 32'h0000_0000);
     apb_write(COMMAND, 32'h0004_0101);
     expect_value("cmd_word", cmd_last, 32'h0004_0101);
-    if (cmd_pulses != pulses_before + 2) begin
-      fail("second command gives no single pulse");
+    if (cmd_pulses != pulses_before + 3) begin
+      fail("third command gives no single pulse");
     end
     // a read issues nothing
     apb_check(COMMAND, 32'h0004_0101);
-    if (cmd_pulses != pulses_before + 2) begin
+    if (cmd_pulses != pulses_before + 3) begin
       fail("a read of COMMAND issues a command");
     end
   endtask
