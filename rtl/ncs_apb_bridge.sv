@@ -19,7 +19,9 @@ module ncs_apb_bridge (
   input  logic        bridge_error,
   input  logic [31:0] bridge_rdata,
   input  logic        core_reset_flag,
-  output logic        core_reset_flag_ack
+  output logic        core_reset_flag_ack,
+  output logic        apb_reset_flag,
+  input  logic        apb_reset_flag_ack
 );
 
   typedef enum logic [1:0] {
@@ -34,6 +36,7 @@ module ncs_apb_bridge (
 
   logic ack_sync;
   logic flag_sync;
+  logic apb_flag_ack_sync;
   logic access;
   logic start;
   logic refuse;
@@ -59,6 +62,15 @@ module ncs_apb_bridge (
     .q     (flag_sync)
   );
 
+  ncs_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_apb_flag_ack_sync (
+    .clk   (pclk),
+    .reset (reset),
+    .d     (apb_reset_flag_ack),
+    .q     (apb_flag_ack_sync)
+  );
+
   // CLOCK GATE
   logic gate_enable;
   logic gclk;
@@ -66,7 +78,8 @@ module ncs_apb_bridge (
   assign gate_enable = reset
                      | apb_psel
                      | (state != IDLE)
-                     | (flag_sync != core_reset_flag_ack);
+                     | (flag_sync != core_reset_flag_ack)
+                     | apb_reset_flag;
 
   ncs_clock_gate u_gate (
     .clk         (pclk),
@@ -78,7 +91,11 @@ module ncs_apb_bridge (
   // TRANSFER CONTROL
   assign access = (state == IDLE) & apb_psel & apb_penable;
   assign refuse = access & flag_sync;
-  assign start = access & ~flag_sync & ~core_reset_flag_ack & ~ack_sync;
+  // After its reset this side raises no request until the core side has
+  // acknowledged apb_reset_flag and the acknowledge has fallen, so that the
+  // core side has finished with any request from before the reset.
+  assign start = access & ~flag_sync & ~core_reset_flag_ack & ~ack_sync
+               & ~apb_reset_flag & ~apb_flag_ack_sync;
   assign abort = (state == WAIT_ACK) & flag_sync;
   assign answer = (state == WAIT_ACK) & ~flag_sync & ack_sync;
 
@@ -90,8 +107,12 @@ module ncs_apb_bridge (
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
       core_reset_flag_ack <= 1'b0;
+      apb_reset_flag <= 1'b1;
     end else begin
       core_reset_flag_ack <= flag_sync;
+      if (apb_flag_ack_sync) begin
+        apb_reset_flag <= 1'b0;
+      end
       case (state)
         IDLE: begin
           if (refuse) begin

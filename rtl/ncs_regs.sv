@@ -12,6 +12,8 @@ module ncs_regs (
   output logic [31:0] bridge_rdata,
   output logic        core_reset_flag,
   input  logic        core_reset_flag_ack,
+  input  logic        apb_reset_flag,
+  output logic        apb_reset_flag_ack,
   output logic [15:0] cfg_cfo_step,
   output logic        cmd_valid,
   output logic [31:0] cmd_word,
@@ -62,6 +64,8 @@ module ncs_regs (
 
   logic request_sync;
   logic flag_ack_sync;
+  logic apb_flag_sync;
+  logic clear;
 
   // SYNCHRONIZERS
   // The request synchronizer resets to 1, so that after a reset the request
@@ -82,6 +86,15 @@ module ncs_regs (
     .reset (reset),
     .d     (core_reset_flag_ack),
     .q     (flag_ack_sync)
+  );
+
+  ncs_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_apb_flag_sync (
+    .clk   (clk),
+    .reset (reset),
+    .d     (apb_reset_flag),
+    .q     (apb_flag_sync)
   );
 
   // STORAGE
@@ -113,7 +126,8 @@ module ncs_regs (
                      | (state != IDLE)
                      | (|sched_events)
                      | cmd_valid
-                     | (irq != irq_next);
+                     | (irq != irq_next)
+                     | (apb_flag_sync != apb_reset_flag_ack);
 
   ncs_clock_gate u_gate (
     .clk         (clk),
@@ -294,6 +308,24 @@ module ncs_regs (
       core_reset_flag <= 1'b1;
     end else if (flag_ack_sync) begin
       core_reset_flag <= 1'b0;
+    end
+  end
+
+  // APB RESET FLAG
+  // The APB side raises apb_reset_flag with its reset and raises no request
+  // until this acknowledge has risen and fallen again. The acknowledge rises
+  // only once the responder is idle with the request seen low, so by then a
+  // request from before the APB reset has been performed or dropped and its
+  // acknowledge has fallen.
+  assign clear = (state == IDLE || state == WAIT_LOW) & ~request_sync & ~bridge_ack;
+
+  always_ff @(posedge gclk) begin
+    if (reset) begin
+      apb_reset_flag_ack <= 1'b0;
+    end else if (!apb_flag_sync) begin
+      apb_reset_flag_ack <= 1'b0;
+    end else if (clear) begin
+      apb_reset_flag_ack <= 1'b1;
     end
   end
 

@@ -152,6 +152,8 @@ module ncs_top #(
   logic [31:0] bridge_rdata;
   logic        core_reset_flag;
   logic        core_reset_flag_ack;
+  logic        apb_reset_flag;
+  logic        apb_reset_flag_ack;
 
   // REGISTERS TO SCHEDULER
   logic        cmd_valid;
@@ -377,6 +379,8 @@ module ncs_top #(
     .bridge_rdata        (bridge_rdata),
     .core_reset_flag     (core_reset_flag),
     .core_reset_flag_ack (core_reset_flag_ack),
+    .apb_reset_flag      (apb_reset_flag),
+    .apb_reset_flag_ack  (apb_reset_flag_ack),
     .cfg_cfo_step        (cfg_cfo_step),
     .cmd_valid           (cmd_valid),
     .cmd_word            (cmd_word),
@@ -415,7 +419,9 @@ module ncs_top #(
     .bridge_error        (bridge_error),
     .bridge_rdata        (bridge_rdata),
     .core_reset_flag     (core_reset_flag),
-    .core_reset_flag_ack (core_reset_flag_ack)
+    .core_reset_flag_ack (core_reset_flag_ack),
+    .apb_reset_flag      (apb_reset_flag),
+    .apb_reset_flag_ack  (apb_reset_flag_ack)
   );
 
 endmodule

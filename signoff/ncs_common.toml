@@ -44,7 +44,7 @@ reason = "reset ports are asynchronous and sampled by two plain flops in their o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.bridge_req", "u_regs.bridge_ack", "u_regs.core_reset_flag", "u_apb.core_reset_flag_ack"]
+from = ["u_apb.bridge_req", "u_regs.bridge_ack", "u_regs.core_reset_flag", "u_apb.core_reset_flag_ack", "u_apb.apb_reset_flag", "u_regs.apb_reset_flag_ack"]
 reason = "four-phase handshake levels between clk and pclk, each sampled by two plain flops"
 
 [[crossing]]

@@ -26,8 +26,10 @@ module tb_apb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic clk_run = 1'b1;
 
-  always #CLK_HALF clk = ~clk;
+  // A stop takes effect at the next half period and leaves clk low.
+  always #CLK_HALF clk = clk_run ? ~clk : 1'b0;
 
   initial begin
     #1234;
@@ -69,6 +71,8 @@ module tb_apb;
   logic [31:0] bridge_rdata;
   logic        core_reset_flag;
   logic        core_reset_flag_ack;
+  logic        apb_reset_flag;
+  logic        apb_reset_flag_ack;
 
   logic [15:0] cfg_cfo_step;
   logic        cmd_valid;
@@ -114,7 +118,9 @@ module tb_apb;
     .bridge_error        (bridge_error),
     .bridge_rdata        (bridge_rdata),
     .core_reset_flag     (core_reset_flag),
-    .core_reset_flag_ack (core_reset_flag_ack)
+    .core_reset_flag_ack (core_reset_flag_ack),
+    .apb_reset_flag      (apb_reset_flag),
+    .apb_reset_flag_ack  (apb_reset_flag_ack)
   );
 
   ncs_regs u_regs (
@@ -130,6 +136,8 @@ module tb_apb;
     .bridge_rdata        (bridge_rdata),
     .core_reset_flag     (core_reset_flag),
     .core_reset_flag_ack (core_reset_flag_ack),
+    .apb_reset_flag      (apb_reset_flag),
+    .apb_reset_flag_ack  (apb_reset_flag_ack),
     .cfg_cfo_step        (cfg_cfo_step),
     .cmd_valid           (cmd_valid),
     .cmd_word            (cmd_word),
@@ -407,6 +415,33 @@ module tb_apb;
 
   task automatic wait_pclk(input int cycles);
     repeat (cycles) @(posedge pclk);
+  endtask
+
+  // Runs one transfer from the given cycle after the APB reset tail while clk
+  // is stopped, and starts clk again after the given number of pclk cycles.
+  // Early is set if the transfer ends before then.
+  task automatic transfer_with_clk_stopped(input logic write, input logic [11:0] address,
+                                           input logic [31:0] data, input int lag, input int restart,
+                                           output logic [31:0] rdata, output logic error,
+                                           output logic early);
+    early = 1'b0;
+    @(negedge apb_reset);
+    repeat (lag) @(posedge pclk);
+    #1;
+    fork
+      begin
+        apb_setup(write, address, data);
+        apb_finish(rdata, error);
+      end
+      begin
+        repeat (restart) begin
+          @(posedge pclk);
+          #1;
+          early = early | apb_pready;
+        end
+        clk_run = 1'b1;
+      end
+    join
   endtask
 
   task automatic context_write_tagged(input logic [8:0] word, input logic [31:0] tag,
@@ -938,6 +973,121 @@ module tb_apb;
     apb_setup(1'b0, CFG_DETECT, '0);
     apb_finish(rdata, error);
     if (error || rdata != 32'h55) fail("setup in the first cycle after the APB reset fails");
+    $display("register read with its setup phase in the first cycle after the APB reset tail: %0d wait states", last_wait_states);
+  endtask
+
+  // clk stops at points around the end of a read of ID and the APB side is
+  // reset. A stop with bridge_ack still high leaves the read's acknowledge
+  // standing, and the first transfer after the reset must not take it.
+  task automatic test_apb_reset_clk_stopped(input logic write);
+    logic error;
+    logic early;
+    logic [31:0] rdata;
+    logic [31:0] measure;
+    int step;
+    int held;
+    step = 0;
+    held = 0;
+    for (int lag = 0; lag < 3; lag += 2) begin
+      for (int point = 0; point < 12; point++) begin
+        measure = 32'h6000_0000 | step;
+        apb_write(CFG_SEARCH, '0);
+        apb_write(CFG_MEASURE, measure);
+        fork
+          begin
+            apb_check(ID, 32'h4E43_5301);
+          end
+          begin
+            @(posedge bridge_ack);
+            #(point * 3301);
+            clk_run = 1'b0;
+            #(2 * CLK_HALF);
+          end
+        join
+        if (bridge_ack) held++;
+
+        presetn = 1'b0;
+        wait_pclk(4 + step % 5);
+        #1;
+        presetn = 1'b1;
+        transfer_with_clk_stopped(write, write ? CFG_SEARCH : CFG_MEASURE, 32'h0000_1234,
+                                  lag, 10 + (step * 7) % 41, rdata, error, early);
+        if (early) fail($sformatf("step %0d: the first transfer after the APB reset ends while clk is stopped", step));
+        if (error) fail($sformatf("step %0d: the first transfer after the APB reset ends with pslverr", step));
+        if (write) begin
+          if (rdata !== '0) fail($sformatf("step %0d: the write after the APB reset ends with prdata 0x%08x", step, rdata));
+          apb_transfer(1'b0, CFG_SEARCH, '0, rdata, error);
+          if (error || rdata !== 32'h0000_1234) begin
+            fail($sformatf("step %0d: CFG_SEARCH reads 0x%08x after the write", step, rdata));
+          end
+        end else if (rdata !== measure) begin
+          fail($sformatf("step %0d: the read after the APB reset returns 0x%08x, expected 0x%08x", step, rdata, measure));
+        end
+        step++;
+      end
+    end
+    if (write) begin
+      $display("register write after an APB reset with clk stopped: %0d of %0d stops with bridge_ack high", held, step);
+    end else begin
+      $display("register read after an APB reset with clk stopped: %0d of %0d stops with bridge_ack high", held, step);
+    end
+  endtask
+
+  // clk stops while the register file executes a write of CFG_DETECT, and the
+  // APB reset cuts that write. The cut write may land or not, but the read
+  // after the reset must return CFG_MEASURE.
+  task automatic test_apb_reset_cut_write();
+    logic error;
+    logic early;
+    logic [31:0] rdata;
+    logic [31:0] measure;
+    int taken;
+    int landed;
+    taken = 0;
+    landed = 0;
+    for (int step = 0; step < 20; step++) begin
+      measure = 32'h7000_0000 | step;
+      apb_write(CFG_DETECT, 32'h55);
+      apb_write(CFG_MEASURE, measure);
+      fork
+        begin
+          @(posedge pclk);
+          #1;
+          apb_setup(1'b1, CFG_DETECT, 32'hAA);
+          @(posedge pclk);
+          #1;
+          apb_penable = 1'b1;
+        end
+        begin
+          @(posedge bridge_req);
+          #(step * 263);
+          clk_run = 1'b0;
+          #(2 * CLK_HALF);
+          if (u_regs.execute) taken++;
+          presetn = 1'b0;
+          #1;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          wait_pclk(4 + step % 5);
+          #1;
+          presetn = 1'b1;
+        end
+      join
+
+      transfer_with_clk_stopped(1'b0, CFG_MEASURE, '0, step % 3, 10 + (step * 11) % 41,
+                                rdata, error, early);
+      if (early) fail($sformatf("step %0d: the read after the APB reset ends while clk is stopped", step));
+      if (error || rdata !== measure) begin
+        fail($sformatf("step %0d: the read after the APB reset returns 0x%08x, expected 0x%08x", step, rdata, measure));
+      end
+      apb_transfer(1'b0, CFG_DETECT, '0, rdata, error);
+      if (error || (rdata !== 32'h55 && rdata !== 32'hAA)) begin
+        fail($sformatf("step %0d: CFG_DETECT reads 0x%08x after the cut write", step, rdata));
+      end
+      if (rdata === 32'hAA) landed++;
+    end
+    $display("register write cut by an APB reset with clk stopped: %0d of 20 stops in execute, %0d cut writes landed",
+             taken, landed);
   endtask
 
   initial begin
@@ -974,6 +1124,9 @@ module tb_apb;
     test_first_access_after_core_reset(3760);
     test_first_access_after_core_reset(40000);
     test_apb_reset_sweep();
+    test_apb_reset_clk_stopped(1'b1);
+    test_apb_reset_clk_stopped(1'b0);
+    test_apb_reset_cut_write();
 
     if (errors == 0) begin
       $display("PASS");
