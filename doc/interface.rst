@@ -143,7 +143,7 @@ Report stream
 Resets
 ------
 
-- A core reset alone (``rst_n``) ends every job, empties the report FIFO, clears ``irq`` and the interrupt status, and stops any capture. Samples are ignored while the core is in reset, ``rpt_valid`` is low, and an APB transfer ends with ``apb_pslverr`` and has no effect. The first sample after the reset has time 0.
+- A core reset alone (``rst_n``) ends every job, empties the report FIFO, clears ``irq`` and the interrupt status, and stops any capture. After it the scheduler writes 0 to all 64 contexts in 64 cycles (``STATUS.initializing``). Samples are ignored while the core is in reset, ``rpt_valid`` is low, and an APB transfer ends with ``apb_pslverr`` and has no effect. The first sample after the reset has time 0.
 - An APB reset alone (``presetn``) ends an open APB transfer. The core domain keeps its state and jobs, and ``apb_pready`` stays low until the APB domain's reset tail has ended.
 - In the first cycle after the core reset ends, samples are taken, reports flow and jobs can start. The APB side learns of the end of a core reset through its synchronizer, so an APB transfer can still end with ``apb_pslverr`` and no effect for up to 7 ``pclk`` cycles after it.
-- In the first cycle after the APB reset ends, a transfer is taken normally.
+- In the first cycle after the APB reset ends, a transfer is taken. It has more wait states than usual, since the APB side first completes its reset flag handshake with the core side (Registers, Resets).

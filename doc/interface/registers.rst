@@ -109,7 +109,7 @@ Transfers
 
 The APB side takes a transfer in its first access phase cycle, registers ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``, and raises ``bridge_req``. They stay stable while the request is high. The core side sees the request through two flops, captures the transfer, performs it, and raises ``bridge_ack`` with ``bridge_rdata`` and ``bridge_error``, which stay stable while the acknowledge is high. The APB side sees the acknowledge through two flops, registers the data into ``apb_prdata`` and ``apb_pslverr``, asserts ``apb_pready`` for one cycle and lowers the request. The core side then lowers the acknowledge when it sees the request low. The APB side starts the next request only after it has seen the acknowledge low, so that every level is seen by the other side both high and low.
 
-A write returns ``apb_prdata`` of 0. With the core idle, a register transfer has four wait states, also when it follows directly on another transfer, but the first one after an APB reset has more (Resets). A context transfer has more, as many as the scheduler needs to serve it (below).
+A write returns ``apb_prdata`` of 0. With the core idle, a register transfer has four wait states, also when it follows directly on another transfer, but the first one after an APB reset has more (Resets). A context transfer has four or more, as many as the scheduler needs to serve it (below).
 
 Every signal of the handshake comes from a flop, every level is taken into the other domain by ``ncs_sync``, and the data are captured into the other domain only by registers enabled from a synchronized level while that level holds them stable:
 
@@ -186,7 +186,7 @@ The core domain (``rst_n``) and the APB domain (``presetn``) are reset independe
 - The core side serves no request while ``core_reset_flag`` is high. After the flag has fallen, it waits to see ``bridge_req`` low before it serves one. Its synchronizer of the request resets to 1, so a request that was raised before the reset is never taken for a new one.
 - The APB side lowers the request of a transfer that it ends with ``apb_pslverr`` no later than it raises ``core_reset_flag_ack``, and it raises no new request until it has seen the flag fall. A request that is open when a core reset starts, or that the APB side raises after the reset but before it has seen the flag, is therefore never performed after the reset. Such a transfer ends with ``apb_pslverr`` and has no effect.
 - Until the flag handshake has completed, a new transfer ends with ``apb_pslverr`` and has no effect. A transfer whose access phase begins 7 or more ``pclk`` cycles after the core reset ends is served normally.
-- A transfer that the core side performed before the reset started, while its acknowledge had not yet reached the APB side, also ends with ``apb_pslverr``. The reset clears every register again, so only a context write can remain, in the context memory, which the reset does not clear. Software should repeat a context write that ended with ``apb_pslverr``.
+- A transfer that the core side performed before the reset started, while its acknowledge had not yet reached the APB side, also ends with ``apb_pslverr``. The reset clears every register and every context, so such a transfer leaves nothing.
 - While the APB domain is in reset and in its two-cycle reset tail, ``apb_pready`` is low and no transfer is taken. A transfer held by the master is taken in the first cycle after the tail.
 - A request that was raised before the APB reset is still performed by the core side. If the request falls before the core side has answered it, the core side gives no acknowledge for it.
 - While its reset is high, the APB side sets ``apb_reset_flag``, a flop that stays high until it sees ``apb_reset_flag_ack`` high. The core side raises ``apb_reset_flag_ack`` once it is idle with the request seen low and its acknowledge low, and lowers it when it sees the flag low. The APB side raises no request until the flag has fallen and it has seen the acknowledge low again. A new transfer after the APB reset is therefore served on its own and never receives the answer of a transfer from before the reset, also when ``clk`` stopped in between. It waits for the handshake, so a register read whose setup phase falls in the first cycle after the tail has eight wait states with ``clk`` at 940 ps and ``pclk`` at 10 ns, and a transfer waits as long as ``clk`` is stopped.

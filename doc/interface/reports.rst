@@ -257,6 +257,9 @@ Scheduler registers
    * - 7:0
      - symbols
      - bit i enables the i-th CRS symbol inside the capture window, counted in time order from 0, in a measurement and in a detection with measurement, and 0 enables all
+   * - 31:8
+     - none
+     - kept as written, no effect
 
 .. list-table:: ``STATUS``
    :header-rows: 1

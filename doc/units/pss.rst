@@ -46,7 +46,7 @@ Ports
      - 1, 11, 2, 13
      - the selected peak entry, combinational from its flops, invalid for indexes 12 to 15
 
-The search begins with the first ``rot_valid`` sample after ``search_start`` that has ``rot_subframe`` set. The capture unit derotates samples for the search from the ``search_start`` cycle on, so that sample was accepted in or after that cycle. That sample is r(0) of the search, and the search takes 9,600 N samples. A candidate's PSS FFT window starts t_c = (8 p + 2 lag - 126) mod 9600 samples after ``search_base``, where p is the peak position.
+The search begins with the first ``rot_valid`` sample after ``search_start`` that has ``rot_subframe`` set. The capture unit derotates samples for the search from the ``search_start`` cycle on, so that sample was accepted in or after that cycle. At the ports of ``ncs_top`` it is the first sample with ``fe_subframe`` set that is taken 5 or more cycles after the cycle in which the core performs the ``COMMAND`` write (``search_start`` comes 5 cycles after that cycle, and a sample taken in the ``search_start`` cycle is derotated). That sample is r(0) of the search, and the search takes 9,600 N samples. A candidate's PSS FFT window starts t_c = (8 p + 2 lag - 126) mod 9600 samples after ``search_base``, where p is the peak position.
 
 Matched filter
 ~~~~~~~~~~~~~~

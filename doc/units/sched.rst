@@ -6,7 +6,7 @@ The scheduler (``ncs_sched``) runs one job at a time on the candidate contexts i
 Commands
 ~~~~~~~~
 
-A command is taken when no job runs. It starts a search (op 1), a detection (op 2) or a measurement (op 3) over the contexts ``first`` to ``first + count - 1``. A command while a job runs is refused with event 2, and an unknown op gives event 3. Neither makes a report. ``CFG_SEARCH``, ``CFG_DETECT`` and ``CFG_MEASURE`` are sampled with the command, so they can be written for the next job while one runs. A repetition count above 16 is taken as 16. A count of 0, or a range that runs past context 63, ends the job with a job error report (code 1).
+A command is taken when no job runs. It starts a search (op 1), a detection (op 2) or a measurement (op 3) over the contexts ``first`` to ``first + count - 1``. A command while a job runs is refused with event 2 alone, whatever its op, and an unknown op gives event 3. Neither makes a report. ``CFG_SEARCH``, ``CFG_DETECT`` and ``CFG_MEASURE`` are sampled with the command, so they can be written for the next job while one runs. A repetition count above 16 is taken as 16. A count of 0, or a range that runs past context 63, ends the job with a job error report (code 1).
 
 We call T the value of ``sample_time`` in the cycle of the command. It is the time of the next sample to arrive. The engine model takes a register write at sample time t to be applied after sample t - 1 and before sample t, which gives the same T.
 
@@ -26,7 +26,7 @@ The first window of a cell is the first one on the cell's half-frame grid that s
 
    W = reference - 834 + 9600 m, for the smallest m with W >= L
 
-For the first window of a job L = T + 64. For every later window L = W_prev + 5888 + 64, which leaves 2,048 samples after the end of the previous window. If the previous window took so long that the present sample time is later than W_prev + 5888, the present sample time is used instead. That never happens when a window is processed within 2,048 samples, and the engine model assumes that it is.
+For the first window of a job L = T + 64, so a job's first window starts less than 9,600 samples after T + 64. For every later window L = W_prev + 5888 + 64, which leaves 2,048 samples after the end of the previous window. If the previous window took so long that the present sample time is later than W_prev + 5888, the present sample time is used instead. That never happens when a window is processed within 2,048 samples, and the engine model assumes that it is.
 
 The unit ``ncs_sched_align`` finds W by dividing the signed difference by 9,600 in 11 cycles, and it gives the parity of m as well. The FFT offsets of the PSS and SSS of the cell that chose the window are 834 and 697.
 
@@ -41,9 +41,9 @@ The unit ``ncs_sched_align`` finds W by dividing the signed difference by 9,600 
    * - R > 1
      - Windows W_r = W_0 + 9600 s r for r = 0 to R - 1, with s the spacing in half-frames. Repetition r is swapped when s r is odd.
 
-A measurement takes one window per detected context, in context order. The parity of m tells whether the window's PSS lies in the same subframe as the reference PSS or in the other one. So the window's subframe is 5 when the context's parity bit differs from the parity of m and 0 otherwise.
+A measurement takes one window per detected or measured context (state 2 or 3), in context order. The parity of m tells whether the window's PSS lies in the same subframe as the reference PSS or in the other one. So the window's subframe is 5 when the context's parity bit differs from the parity of m and 0 otherwise.
 
-A job updates the reference of every context it works on to the PSS of the last window it used (W + o), with the parity bit of that PSS. A reference stays usable while it is less than 2^23 samples (4.4 s) old, so a cell must be detected or measured again within that time.
+A job updates the reference of every context it works on to the PSS of the last window it used (W + o), with the parity bit of that PSS. A reference stays usable while the cell's PSS in the window that a job aligns to it lies less than 2^23 samples (4.4 s) after it, so a cell must be detected or measured again within that time.
 
 CRS symbols of a cell
 ~~~~~~~~~~~~~~~~~~~~~
@@ -107,7 +107,7 @@ With this order the next job's transforms start at most one CRS transform after 
 
 The result of a sweep arrives with ``sss_done`` after the sweep's tail, while the next sweep runs. It is held in a result register and written to the context within a few cycles, long before the next result.
 
-Reports leave during the window, one context at a time in context order, because sweep results and measurements end in that order. A report is started only when the FIFO is not full, so inside a window the scheduler never waits in ``ST_PUSH`` and a full FIFO never holds back a result. The last reports of a window then follow its last sweep by a nearly fixed time, whatever the number of cells, and the full-load run measures the sweep period from the report stream (``sss_symbol_cycles``).
+Reports leave during the window, one context at a time in context order, because sweep results and measurements end in that order. A report is started only when the FIFO is not full, so inside a window the scheduler never waits in ``ST_PUSH`` and a full FIFO never holds back a result. With measurement, each cell's reports wait for its CRS transform, which runs behind the next job's PSS and SSS transforms. The last two cells of a window have no later job and report sooner after their sweeps, so the sweep period is the report cadence of the cells before the last two of a window. The full-load run measures it from the report stream (``sss_symbol_cycles``).
 
 .. list-table:: Full-load run with ``CFG_MEASURE`` = 0x01
    :header-rows: 1
@@ -129,7 +129,7 @@ Reports leave during the window, one context at a time in context order, because
      - 1,664
      - 1,344
 
-The figure averages over eight sweeps. The time from a cell's last CRS transform to ``crs_done`` depends on the cell by a cycle or so, and the first transform of a window can take two cycles more with the FFT's lane slot phase, so a different choice of cells can move the figure by one cycle.
+The figure averages over eight sweeps. The time from a cell's last CRS transform to ``crs_done`` depends on the cell by a cycle or so, and the first transform of a window can take two cycles more with the FFT's lane slot phase.
 
 CRS measurement
 ~~~~~~~~~~~~~~~
