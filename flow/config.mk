@@ -53,7 +53,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(NCS_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(NCS_ROOT)/flow/global_place.tcl
 export PRE_RESIZE_TCL = $(NCS_ROOT)/flow/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(NCS_ROOT)/flow/place_repair.tcl
 export NCS_CORE_CHAINS = 15

@@ -54,7 +54,7 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(NCS_RO
 # PLACEMENT
 place: $(FLOW_BUILD)/placed.def
 
-$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def $(NCS_ROOT)/flow/scan_stitch.tcl $(NCS_ROOT)/flow/place_repair.tcl $(NCS_ROOT)/flow/spares.tcl
+$(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def $(addprefix $(NCS_ROOT)/flow/,global_place.tcl lane_straps.tcl pdn.tcl) $(NCS_ROOT)/flow/scan_stitch.tcl $(NCS_ROOT)/flow/place_repair.tcl $(NCS_ROOT)/flow/spares.tcl
 	$(ORFS_MAKE) do-place > $(FLOW_BUILD)/place.log 2>&1 || (tail -40 $(FLOW_BUILD)/place.log; exit 1)
 	NCS_ODB=$(ORFS_RESULTS)/3_place.odb NCS_DEF=$@ $(OPENROAD_EXE) -exit $(NCS_ROOT)/flow/write_def.tcl > /dev/null
 

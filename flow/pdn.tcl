@@ -19,20 +19,25 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 
 # LANE ARRAY STRAPS
-# The lane array spans x 35 to 120 um and y 125 to 190 um of a 158 x 237 um core.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set scale_x [expr {[$core dx] / double($dbu) / 158.0}]
-set scale_y [expr {[$core dy] / double($dbu) / 237.0}]
-set first_m5 [expr {ceil((35.0 * $scale_x - 3.0) / 5.4)}]
-set last_m5 [expr {floor((120.0 * $scale_x - 3.0) / 5.4)}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
-  -offset [expr {3.0 + $first_m5 * 5.4}] -number_of_straps [expr {int($last_m5 - $first_m5 + 1)}]
-set first_m6 [expr {ceil((125.0 * $scale_y - 3.213) / 5.4)}]
-set last_m6 [expr {floor((190.0 * $scale_y - 3.213) / 5.4)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-  -offset [expr {3.213 + $first_m6 * 5.4}] -number_of_straps [expr {int($last_m6 - $first_m6 + 1)}]
+# The lanes are placed by the placer, so the floorplan's grid has none of these.
+# After global placement flow/lane_straps.tcl sets ncs_lane_box to the box of
+# the placed lane cells, in um from the core's corner, and builds the grid again.
+# The set reaches the first strap position at or beyond each side of the box.
+if {[info exists ::ncs_lane_box]} {
+  lassign $::ncs_lane_box lane_west lane_south lane_east lane_north
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set last_m5 [expr {int(floor(([$core dx] / double($dbu) - 3.4) / 5.4))}]
+  set last_m6 [expr {int(floor(([$core dy] / double($dbu) - 3.9) / 5.4))}]
+  set first_m5 [expr {max(0, int(floor(($lane_west - 3.0) / 5.4)))}]
+  set end_m5 [expr {min($last_m5, int(ceil(($lane_east - 3.0) / 5.4)))}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [expr {3.0 + $first_m5 * 5.4}] -number_of_straps [expr {$end_m5 - $first_m5 + 1}]
+  set first_m6 [expr {max(0, int(floor(($lane_south - 3.213) / 5.4)))}]
+  set end_m6 [expr {min($last_m6, int(ceil(($lane_north - 3.213) / 5.4)))}]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+    -offset [expr {3.213 + $first_m6 * 5.4}] -number_of_straps [expr {$end_m6 - $first_m6 + 1}]
+}
 
 # The vias between M6 and M7 and between M8 and M9 take wider cut pitches than
 # the defaults, whose cuts break the via spacing rules of the kit.

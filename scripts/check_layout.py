@@ -42,6 +42,15 @@ FIRST_STAGE = re.compile(r"\.stage1\$")
 SPARE = re.compile(r"spare_")
 SPARE_KINDS = ("NAND2", "NOR2", "INV", "BUF", "AO21", "OA21", "AO22", "DFFHQN")
 
+# LANE ARRAY STRAPS
+# The second set of M5 and M6 straps lies halfway between the others, at these
+# offsets from the core's corner, modulo the pitch, and must cover the placed
+# lane cells to within half a pitch and reach no more than a pitch past them.
+LANE = re.compile(r"^u_sss\.g_group.*\.u_lane\.")
+STRAP_PITCH = 5.4
+LANE_STRAPS = {"M5": (0.12, (3.0, 3.192)), "M6": (0.288, (3.213, 3.597))}
+PHASE_TOLERANCE = 0.005
+
 # ROUTING TARGETS
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 POWER_ONLY_LAYERS = {"M8", "M9"}
@@ -71,6 +80,14 @@ class Design:
                 for index, word in enumerate(statement):
                     if word in ("ROUTED", "NEW", "FIXED", "SHIELD") and index + 1 < len(statement):
                         self.special_layers[name].add(statement[index + 1])
+        self.stripes = []
+        for match in re.finditer(r"(M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
+                                 self._section(text, "SPECIALNETS")):
+            layer, width, x1, y1, x2, y2 = match.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            self.stripes.append((layer, int(width) / self.units) +
+                                tuple(int(value) / self.units for value in (x1, y1, x2, y2)))
         self.blockages = [tuple(int(value) / self.units for value in rect) for rect in re.findall(
             r"- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self._section(text, "BLOCKAGES"))]
         self.routed_layers = set()
@@ -452,6 +469,59 @@ def check_spares(design, sizes, inputs, report):
         ", ".join(outside), inside, channel.sum()))
 
 
+def lane_straps(design, core):
+    """Positions of the lane set's M5 straps (x) and M6 straps (y), in um."""
+    found = {"M5": set(), "M6": set()}
+    for layer, width, x1, y1, x2, y2 in design.stripes:
+        if layer not in LANE_STRAPS or abs(width - LANE_STRAPS[layer][0]) > 0.001:
+            continue
+        if layer == "M5" and x1 == x2:
+            position = x1 - core[0]
+        elif layer == "M6" and y1 == y2:
+            position = y1 - core[1]
+        else:
+            continue
+        phase = position % STRAP_PITCH
+        if any(abs(phase - offset) <= PHASE_TOLERANCE for offset in LANE_STRAPS[layer][1]):
+            found[layer].add(round(position, 3))
+    return sorted(found["M5"]), sorted(found["M6"])
+
+
+def check_lanes(design, sizes, core, report):
+    verticals, horizontals = lane_straps(design, core)
+    lanes = [(master, place) for name, (master, place) in design.components.items() if LANE.match(name)]
+    placed = [(master, place) for master, place in lanes if place is not None]
+    if not placed:
+        report.check("lanes", bool(lanes) and not verticals and not horizontals,
+                     "%d lane cells, none placed, and %d lane straps" % (len(lanes), len(verticals) + len(horizontals)))
+        return
+    if not verticals or not horizontals:
+        report.check("lanes", False, "%d placed lane cells and %d M5 and %d M6 lane straps" % (
+            len(placed), len(verticals), len(horizontals)))
+        return
+    west = min(place[0] for master, place in placed) - core[0]
+    south = min(place[1] for master, place in placed) - core[1]
+    east = max(place[0] + sizes[master][0] for master, place in placed) - core[0]
+    north = max(place[1] + sizes[master][1] for master, place in placed) - core[1]
+    width, height = core[2] - core[0], core[3] - core[1]
+    half = STRAP_PITCH / 2
+
+    def covers(low, high, first, last, extent):
+        reaches_low = first - half <= low or first < STRAP_PITCH
+        reaches_high = high <= last + half or last + STRAP_PITCH > extent
+        tight = first >= low - STRAP_PITCH - half and last <= high + STRAP_PITCH
+        return reaches_low and reaches_high and tight
+
+    # The straps come in VDD and VSS pairs, so the span runs from the first
+    # strap to the last one of either net.
+    passed = covers(west, east, verticals[0], verticals[-1], width) and \
+        covers(south, north, horizontals[0], horizontals[-1], height)
+    report.check("lanes", passed,
+                 "%d lane cells in x %.1f to %.1f um and y %.1f to %.1f um of the core, lane straps in x %.1f to %.1f um (M5) "
+                 "and y %.1f to %.1f um (M6)" % (len(placed), west, east, south, north, verticals[0], verticals[-1],
+                                                 horizontals[0], horizontals[-1]))
+
+
 def read_settings(config):
     settings = {}
     for line in open(config):
@@ -476,9 +546,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--synth", help="synthesized netlist, for the utilization of the outline")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
-    parser.add_argument("--only", nargs="*", help="outline macros keep-out pins chains spares layers")
+    parser.add_argument("--only", nargs="*", help="outline macros keep-out pins chains spares lanes layers")
     arguments = parser.parse_args()
-    wanted = set(arguments.only or ["outline", "macros", "keep-out", "pins", "chains", "spares", "layers"])
+    wanted = set(arguments.only or ["outline", "macros", "keep-out", "pins", "chains", "spares", "lanes", "layers"])
 
     sizes, inputs = read_sizes()
     design = Design(arguments.def_file)
@@ -502,6 +572,8 @@ def main():
         check_chains(design, report)
     if "spares" in wanted:
         check_spares(design, sizes, inputs, report)
+    if "lanes" in wanted:
+        check_lanes(design, sizes, core, report)
     if "layers" in wanted:
         check_layers(design, arguments.config, report)
     print("%d failed" % report.failures if report.failures else "layout checks passed")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The layout check passes pins on their own edges and the frozen core, and fails a pin on the wrong edge and another core."""
+"""The layout check passes pins on their own edges, the frozen core and lanes under their straps, and fails a pin on the wrong edge, another core, a lane cell off the straps and straps far past the lanes."""
 
 import os
 import subprocess
@@ -15,6 +15,9 @@ EXPECTED = {
     ("pin_on_wrong_edge.def", "pins"): 1,
     ("frozen_core.def", "outline"): 0,
     ("pins_on_their_edges.def", "outline"): 1,
+    ("lanes_under_straps.def", "lanes"): 0,
+    ("lane_off_straps.def", "lanes"): 1,
+    ("straps_past_lanes.def", "lanes"): 1,
 }
 
 passed = failed = 0
