@@ -338,11 +338,11 @@ while {[llength $queue] > 0} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       lappend repeaters $inst
-      lappend queue [list [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]]
     } elseif {[[$iterm getMTerm] getName] ne "SE" || $inverted} {
-      error "NCS scan: scan_en reaches [$inst getName] [[$iterm getMTerm] getName] [expr {$inverted ? "inverted" : ""}]"
+      error "NCS scan: scan_en reaches [$inst getName] ($master) [[$iterm getMTerm] getName] [expr {$inverted ? "inverted" : ""}]"
     } else {
       lappend sink_pins $iterm
     }
