@@ -61,6 +61,16 @@ name = "sram_enable_idle"
 patch = "tests/faults/sram_enable_idle.patch"
 fails = "bench"
 
+# The locked bench cannot show a context request taken twice, since after an
+# APB reset the register file raises no request until the core side is idle.
+# The scheduler's unit bench checks that each request gets exactly one
+# acknowledge.
+[[fault]]
+name = "context_request_twice"
+patch = "tests/faults/context_request_twice.patch"
+command = "python3 tests/unit/sched/run.py"
+says = "acknowledges without an open request"
+
 # Derotation of every sample shows only when a subframe sample is taken in the
 # cycles just before a search starts, which the search run arranges.
 [[fault]]

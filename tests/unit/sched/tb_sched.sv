@@ -356,6 +356,22 @@ module tb_sched;
     if (!reset && !dut.gate_enable && dut.event_wait) event_cycles++;
   end
 
+  // CONTEXT PORT PROTOCOL
+  // Exactly one ctx_ack for each request, in a cycle in which it is high.
+  logic context_answered = 1'b0;
+  int stray_acks = 0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (ctx_ack && (!ctx_req || context_answered)) begin
+        stray_acks++;
+        fail("ctx_ack without an open context request");
+      end
+      if (!ctx_req) context_answered <= 1'b0;
+      else if (ctx_ack) context_answered <= 1'b1;
+    end
+  end
+
   // APB CONTEXT ACCESS
   logic [31:0] read_value;
   task automatic context_access(input logic write, input logic [8:0] address, input logic [31:0] value);
@@ -371,6 +387,10 @@ module tb_sched;
     end while (!ctx_ack && wait_cycles < 200);
     if (!ctx_ack) fail("context access not acknowledged");
     read_value = ctx_rdata;
+
+    // The register file lowers its request on the edge that ends the
+    // acknowledge cycle, so the port still sees it high there.
+    @(negedge clk);
     ctx_req = 1'b0;
     @(negedge clk);
   endtask
@@ -502,6 +522,7 @@ module tb_sched;
     $fclose(crs_file);
     $fclose(command_file);
     $display("bench finished at sample %0d with %0d errors", sample_time, errors);
+    if (stray_acks > 0) $display("context port: %0d acknowledges without an open request", stray_acks);
     $display("level-1 gate enable low in %0d cycles of a job, %0d of them waiting for an event", shut_cycles,
              event_cycles);
     if (errors > 0) $fatal(1, "bench errors");
