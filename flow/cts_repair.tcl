@@ -40,6 +40,31 @@ puts "NCS clock leaves: $leaf_swaps BUFx24 below clock gates took BUFx8"
 # These drew 5 to 7 uW each of internal power in idle on r28, a third of the
 # trunk's 229 uW. A clock buffer that drives four clock pins at most on a
 # short net takes BUFx4, whose delay into so small a load is about the same.
+# Only trunk buffers take it: below a gate a buffer runs only while the gate
+# is open, and a BUFx4 there that drives the next gate adds its delay to every
+# register below (354 ps of insertion on r38a, against the limit of 350 ps).
+proc on_trunk {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return 0
+      }
+      set input [$driver findITerm A]
+      set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    set net $next
+  }
+  return 0
+}
+
 set end_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set end_swaps 0
@@ -70,12 +95,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$ends && $sinks <= 4 && $span < 30} {
+  if {$ends && $sinks <= 4 && $span < 30 && [on_trunk [[$inst findITerm A] getNet]]} {
     $inst swapMaster $end_master
     incr end_swaps
   }
 }
-puts "NCS clock ends: $end_swaps buffers with four clock pins at most took BUFx4"
+puts "NCS clock ends: $end_swaps trunk buffers with four clock pins at most took BUFx4"
 
 # CLOCK ROUTING RULE
 assign_ndr -ndr ncs_clock -all_clocks
