@@ -237,12 +237,10 @@ Caught by added tests
      - Run ``search``. The search command reaches the scheduler 5 cycles after the subframe sample 100 was taken. The sample time T of the command is then 101, so the search must begin with the next marked sample (2,020), because a search begins with a sample accepted in or after its ``search_start`` cycle. With the mutant every sample is derotated, sample 100 reaches the PSS correlator after ``search_start``, and the search base and every report of the search differ.
      - ``derotation_always_on``
    * - ``ncs_sched_context.sv``: ``!ctx_ack`` stuck at 1 in the APB pending flag
-     - Run ``core_reset``, at its end. After a core reset a context write is raised while the scheduler still clears the contexts, and an APB reset cuts it. The read of another word of that context that follows must return 0, since a request raised after an APB reset is served on its own and never receives the old answer. With the mutant the context port takes the write a second time in the cycle of its acknowledge, and the second acknowledge reaches the register file while it waits for the read, which then returns the previous read's data. Without such timing the repeated access is invisible: a repeated read changes nothing, and a repeated write rewrites the same word, which matters only when a job's update of that word falls between the two, and the interface leaves the order of an APB write and a running job free.
+     - The scheduler's unit bench (``tests/unit/sched``) checks that the context port answers each request with exactly one ``ctx_ack``, in a cycle in which the request is high. With the mutant the port takes a request again in the cycle of its acknowledge and answers it a second time after the request has fallen. The locked bench cannot show it (see Survivors).
      - ``context_request_twice``
 
-Both tests depend on cycle timing. The marked sample is sent a fixed number of ``clk`` cycles after the ``pclk`` edge that starts the command's transfer, and the core reset is released a fixed number of cycles after a ``pclk`` edge. The search test catches its mutant when the sample is taken 1 to 9 cycles before the command reaches the scheduler, and the reset test when the release falls in a window of 7 cycles. Both cases sit in the middle of their windows. A change of the bench's APB timing or of the handshake latency can move a window away, which the two faults then report.
-
-The 1.2 GHz grade runs the same bench with ``clk`` at 833 ps and ``pclk`` unchanged, which moves every ``clk`` count that follows a ``pclk`` edge. The search test still catches its mutant at 833 ps (the fault ``derotation_always_on`` fails the bench at both grades). The reset test does not: at 833 ps no bench item fails with ``context_request_twice`` planted, so that fault is planted at the 1.064 GHz grade only (``signoff/ncs.toml``), and at 1.2 GHz the mutant is caught by no run. The bench is held fixed for release 1.3, so no case was moved to catch it at both clocks.
+The search test depends on cycle timing. The marked sample is sent a fixed number of ``clk`` cycles after the ``pclk`` edge that starts the command's transfer, and the test catches its mutant when the sample is taken 1 to 9 cycles before the command reaches the scheduler. The case sits in the middle of that window. A change of the bench's APB timing or of the handshake latency can move the window away, which the fault then reports. The 1.2 GHz grade runs the same bench with ``clk`` at 833 ps and ``pclk`` unchanged, and the search test still catches its mutant there (the fault ``derotation_always_on`` fails the bench at both grades). ``context_request_twice`` names the scheduler's unit bench as its command, so it is planted at both grades (``signoff/ncs_common.toml``).
 
 On the RTL of release 1.3 the mutant check at 1.064 GHz catches 29 of 30 over all modules and 18 of 20 in control logic, with three survivors listed below: the PSS bit 0 of ``LAST_READ`` (draw 1), the SSS lane condition ``seq_run && seq_odd`` inverted (draw 96) and the FFT last-stage gate enable stuck at 1 (draw 106). The report FIFO change (``doc/plan.rst``, "Speed grade of 1.2 GHz") made no new survivor. The APB unit bench, which drives the report stream, passes unchanged on the new FIFO, and no other unit bench changed. At 1.2 GHz the release run of ``make signoff`` (release commit ``5e4b5fe``) catches 29 of 30 and 17 of 20, with the same three survivors and a fourth, draw 101: ``!ctx_ack`` stuck at 1 in ``rtl/ncs_sched_context.sv``, line 98, which the ``core_reset`` case catches only at 1.064 GHz, as above. The locked bench cannot catch it at 833 ps, since its core reset release then falls outside the 7-cycle window in which the second context request shows at the ports. It stays listed as a survivor of the 1.2 GHz grade.
 
@@ -264,7 +262,7 @@ Survivors
      - Only the second stage loses its reset. The first stage still resets to 1, so from the second edge after the reset rises on, whether the reset still holds there or not, the second stage is 1 as before. In the cycle after the first reset edge it holds the first stage's old value instead. On that same edge the reset has put the responder into ``WAIT_LOW`` and set ``core_reset_flag``, and ``WAIT_LOW`` moves on only with the flag low. The only other reader, ``dropped``, may be set in that cycle, but it is cleared in ``IDLE`` before any context access uses it. Every run starts with a reset and ``core_reset`` and ``apb_reset`` add more, and no output differs in any of them. Power differs by at most two toggles of that flop a reset.
    * - ``ncs_sss_lane.sv``: ``seq_run && seq_odd`` inverted for ``even_state`` of one lane
      - The even-subcarrier generator then steps after every even subcarrier, and in clocked cycles outside the sequence timeline, instead of after every odd subcarrier. The odd generator and z keep their steps. A pass reads its 16 words in consecutive lane slots, so its sequence timeline runs without a gap from the cycle after ``seq_load`` to subcarrier 63, and before subcarrier 2i the generator has stepped i times in both cases. The steps that differ fall after the pass's last subcarrier, in idle clocked cycles or in reset, and the next ``seq_load`` replaces the state before it is used again. No input of ``ncs_top`` can put a gap into a pass, since ``lane_slot`` comes from the FFT's slot counter, which runs while ``sss_busy`` is high, through every read of a sweep. Every metric and result is the same in ``detect`` and ``full_load``. The SSS unit bench with this change in every lane passes at 24, 32, 40 and 48 lanes, including the reset in mid-sweep.
-   * - ``ncs_sched_context.sv``: ``!ctx_ack`` stuck at 1 in ``u_sched.u_port.apb_pending``, at 1.2 GHz only
-     - The scheduler's context port then asks the bridge a second time for an access that an APB reset has cut off. The ``core_reset`` case shows the second answer only when the core reset is released inside the window of 7 ``clk`` cycles described above. At 1.064 GHz it is, and the case fails. At 833 ps the case's fixed ``clk`` counts after a ``pclk`` edge fall elsewhere, and every output equals the expected one, as the fault ``context_request_twice`` showed at 833 ps (``ae9f022``). The mutant is a real defect. Catching it at both clocks needs a case whose reset release falls in that window at each clock, and the bench is locked for release 1.3, so no case was moved.
+   * - ``ncs_sched_context.sv``: ``!ctx_ack`` stuck at 1 in ``u_sched.u_port.apb_pending``
+     - The context port then performs an APB access a second time and acknowledges it again after the register file has lowered its request. The register file takes an acknowledge only in its ``CONTEXT`` state, and after an APB reset the bridge raises no request until the register file is idle and has answered the APB reset flag, so the second acknowledge can reach no later transfer. A repeated read changes nothing, and a repeated write rewrites the same word, which matters only when a job's update of that word falls between the two, and the interface leaves the order of an APB write and a running job free. No output of the locked bench shows it. The mutant is a real defect of the port's handshake, which the scheduler's unit bench catches (above).
    * - ``ncs_pss.sv``: bit 0 of ``LAST_READ`` inverted in the last-stage compare
      - The compare then marks read 64 (tap 32 of root 25) as the last instead of read 65 (tap 32 of roots 29 and 34). The reads themselves use a compare of their own and are unchanged, so every correlation still sums all 66 products. The metric issue starts one cycle earlier. Root 25's sums are complete then, and the sums of roots 29 and 34 complete in the cycle in which root 25 is issued, one cycle before their own issue. Every metric, peak and stored lag is the same, and ``search_done`` and all that follows it come one cycle early. In ``search`` and ``search16`` the reports are equal, and in ``search`` they even leave in the same cycles because they wait for ``rpt_ready``. The interface fixes no latency from the last searched sample to the reports, and the engine model leaves a command at the end of a search undetermined, so a one-cycle shift cannot be told from a correct design. The PSS unit bench passes with this change.

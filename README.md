@@ -4,32 +4,32 @@
 
 ![Routed block, cells colored by unit](runs/ncs_units.png)
 
-The picture is drawn from the closing layout r34 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups. Each unit sits by the memories it reads and writes: the PSS correlator by its metric SRAM on the west edge, the FFT around its work memory, the scheduler under its context SRAM, and the SSS metric path under the four metric SRAMs. The SSS lane array and the FFT's radix-8 lanes are the exceptions, placed by the data they take in (`doc/integration.rst`, Unit placement).
+The picture is drawn from the closing layout r38 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups. Each unit sits by the memories it reads and writes: the PSS correlator by its metric SRAM on the west edge, the FFT around its work memory, the scheduler under its context SRAM, and the SSS metric path under the four metric SRAMs. The SSS lane array and the FFT's radix-8 lanes are the exceptions, placed by the data they take in (`doc/integration.rst`, Unit placement). A second set of M5 and M6 supply straps covers the SSS lane array wherever the placer puts it (south-east, from 119 to 166 um in x and 15 to 127 um in y of the core on r38).
 
 ## Targets and results
 
-Every figure comes from the run and commit named in its row, on the closing layout r34 of release 1.4, built from commit `019184f` and closed at 833 ps: the sign-off's slack, electrical, clock, size, power and IR checks of each grade (`signoff/ncs.toml` at 1.064 GHz, `signoff/ncs_1g2.toml` at 1.2 GHz) and the project's own checks at each grade. Release 1.3 (r26) read these: setup +98.7 ps and +10.1 ps, hold +5.8 ps, insertion 312.6 ps, skew 39.5 ps, IR 2.06% and 1.66% at 1.064 GHz and 2.18% and 1.76% at 1.2 GHz, `idle` 11.2% and 10.3%, `measure` 44.0% and 43.6%, SLVT 6.0%, 58,710 synthesized cells. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares, in each grade's column.
+Every figure comes from the run and commit named in its row, on the closing layout r38 of release 1.4.1, built from commit `0050ab2` and closed at 833 ps: the sign-off's slack, electrical, clock, size, power and IR checks of each grade (`signoff/ncs.toml` at 1.064 GHz, `signoff/ncs_1g2.toml` at 1.2 GHz) and the project's own checks at each grade. Release 1.4 (r34) read these: setup +116.0 ps and +10.2 ps, hold +7.7 ps, insertion 331.9 ps, skew 60.4 ps, IR 1.81% (VDD) and 1.61% (VSS) at 1.064 GHz and 1.91% and 1.63% at 1.2 GHz, `idle` 10.2% and 9.3%, `measure` 44.7% and 44.4%, SLVT 5.1%, 59,296 synthesized cells. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares, in each grade's column.
 
 | Target | Limit | 1.064 GHz | 1.2 GHz | Run | Commit | Figure |
 |---|---|---|---|---|---|---|
-| Setup slack at SS, both modes, with OCV | >= 0 | +116.0 ps | +10.2 ps | sign-off on r34 | `019184f` | `setup_slack_ns` |
-| Hold slack at FF, both modes | >= 0 | +7.7 ps | +7.7 ps | sign-off on r34 | `019184f` | `hold_slack_ns` |
-| Clock insertion delay at SS, every register and SRAM | 350 ps | 331.9 ps | 331.9 ps | `scripts/clock_insertion.tcl` on r34 | `019184f` | `clock_insertion_ps` |
-| Clock skew at SS | 80 ps | 60.4 ps | 60.4 ps | `scripts/clock_insertion.tcl` on r34 | `019184f` | `clock_skew_ps` |
-| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 1.81% (VDD), 1.61% (VSS) | 1.91% (VDD), 1.63% (VSS) | sign-off on r34 | `019184f` | `ir_drop_pct` |
-| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 46.6 mW | 48.0 mW | sign-off on r34 | `019184f` | `power_mw` |
-| Leakage in the power at full load, as the sign-off counts it | reported | 1.914 mW | 1.914 mW | sign-off on r34 | `019184f` | `leakage_power_mw` |
-| Idle standard-cell power, share of full load | 15% | 10.2% (0.862 of 8.460 mW) | 9.3% (0.884 of 9.470 mW) | `scripts/power_share.py` on r34 | `019184f` | `idle_power_pct` |
-| Measure standard-cell power, share of full load | 45% | 44.7% (3.780 of 8.460 mW) | 44.4% (4.200 of 9.470 mW) | `scripts/power_share.py` on r34 | `019184f` | `measure_power_pct` |
-| FFT busy over the full-load window | reported | 81.5% | 81.5% | `scripts/power_share.py` on r34 | `019184f` | `full_load_fft_busy_pct` |
-| SLVT share of cells | 35% | 5.1% | 5.1% | `scripts/vt_share.py` on the r34 final netlist | `019184f` | `slvt_cell_pct` |
-| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | 99.5% | `scripts/gated_flops.py` on r34 | `019184f` | `gated_flop_pct` |
-| Scan chains that shift a pattern through | 16 | 16 | 16 | `scripts/scan_shift.py` on r34 | `019184f` | `scan_chains_flushed` |
-| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | 42,197 um2 | sign-off on r34 | `019184f` | `die_area_um2` |
-| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r34 netlist fills 57% of the frozen core after repair, the tree and the spares | same layout | flow, r34 | `019184f` | |
-| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 59,296 at 24 lanes | 59,296 | sign-off on r34 | `019184f` | `synth_cells` |
-| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `019184f` | `bench_sss_symbol_cycles` |
-| Router violations | none | none | same layout | flow on r34 | `019184f` | |
+| Setup slack at SS, both modes, with OCV | >= 0 | +115.1 ps | +11.1 ps | sign-off on r38 | `0050ab2` | `setup_slack_ns` |
+| Hold slack at FF, both modes | >= 0 | +8.0 ps | +8.0 ps | sign-off on r38 | `0050ab2` | `hold_slack_ns` |
+| Clock insertion delay at SS, every register and SRAM | 350 ps | 342.3 ps | 342.3 ps | `scripts/clock_insertion.tcl` on r38 | `0050ab2` | `clock_insertion_ps` |
+| Clock skew at SS | 80 ps | 53.2 ps | 53.2 ps | `scripts/clock_insertion.tcl` on r38 | `0050ab2` | `clock_skew_ps` |
+| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 1.63% (VSS), 1.50% (VDD) | 1.65% (VSS), 1.56% (VDD) | sign-off on r38 | `0050ab2` | `ir_drop_pct` |
+| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 46.8 mW | 48.3 mW | sign-off on r38 | `0050ab2` | `power_mw` |
+| Leakage in the power at full load, as the sign-off counts it | reported | 1.915 mW | 1.915 mW | sign-off on r38 | `0050ab2` | `leakage_power_mw` |
+| Idle standard-cell power, share of full load | 15% | 10.2% (0.889 of 8.680 mW) | 9.4% (0.915 of 9.720 mW) | `scripts/power_share.py` on r38 | `0050ab2` | `idle_power_pct` |
+| Measure standard-cell power, share of full load | 45% | 44.1% (3.830 of 8.680 mW) | 43.6% (4.240 of 9.720 mW) | `scripts/power_share.py` on r38 | `0050ab2` | `measure_power_pct` |
+| FFT busy over the full-load window | reported | 81.5% | 81.5% | `scripts/power_share.py` on r38 | `0050ab2` | `full_load_fft_busy_pct` |
+| SLVT share of cells | 35% | 5.2% | 5.2% | `scripts/vt_share.py` on the r38 final netlist | `0050ab2` | `slvt_cell_pct` |
+| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | 99.5% | `scripts/gated_flops.py` on r38 | `0050ab2` | `gated_flop_pct` |
+| Scan chains that shift a pattern through | 16 | 16 | 16 | `scripts/scan_shift.py` on r38 | `0050ab2` | `scan_chains_flushed` |
+| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | 42,197 um2 | sign-off on r38 | `0050ab2` | `die_area_um2` |
+| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r38 netlist fills 57% of the frozen core after repair, the tree and the spares | same layout | flow, r38 | `0050ab2` | |
+| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 60,057 at 24 lanes | 60,057 | sign-off on r38 | `0050ab2` | `synth_cells` |
+| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `0050ab2` | `bench_sss_symbol_cycles` |
+| Router violations | none | none | same layout | flow on r38 | `0050ab2` | |
 | DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 2 of 2 | release run of `make signoff` on r34 | `a748cd3` | |
 | Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | release run of `make signoff` | `a748cd3` | |
 
