@@ -47,12 +47,12 @@ Views
 The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The SPEF is in ns and pF.
 
 - The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The ASAP7 kit has one set of RC rules, and the sign-off times both its slow and its fast corner with them. There is no min RC corner, so ``ncs_top.min.spef`` is the same extraction as ``ncs_top.max.spef``, with one comment line at its top that says so. The two names are kept for tools that expect a max and a min file. On r18 the extraction equals the sign-off's parasitics byte for byte, apart from the date line.
-- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_report.head[21]`` on ``clk`` and ``u_apb.apb_prdata[15]`` on ``pclk`` on r34. The sign-off chooses the register again at each corner.
+- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_fft.u_multiplier0.held_pass_q[1]`` on ``clk`` and ``u_apb.bridge_addr[7]`` on ``pclk`` on r38. The sign-off chooses the register again at each corner.
 - The models are written one corner to a session, since with several corners loaded the fast model gets the slow delays. They come from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the clock port's driver into every arc. Their delays include the block's derates (5%, and 10% on the SRAMs). Shift timing is in the shift SDC only.
 - The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
 - The GDS holds the SRAMs as empty cells, because the platform has no layout of them. The chip's GDS merge must supply them.
 
-Views of r34 (release 1.4), as ``make views`` printed them:
+Views of r38 (release 1.4.1), as ``make views`` printed them:
 
 .. list-table::
    :header-rows: 1
@@ -61,26 +61,26 @@ Views of r34 (release 1.4), as ``make views`` printed them:
      - Size
      - Content
    * - GDS
-     - 90.2 MB
-     - 365 cells, 43 layers, 933,540 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
+     - 94.3 MB
+     - 348 cells, 43 layers, 929,391 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
    * - LEF
-     - 39 kB
+     - 40 kB
      - 219 signal pins (186 on M4, 33 on M5), VDD with 38 and VSS with 39 shapes on M8 and M9, obstructions on M1 to M7
    * - Netlist
-     - 8.8 MB
-     - 71,080 cells and 11 SRAMs, 75,587 nets
+     - 9.2 MB
+     - 70,971 cells and 11 SRAMs, 75,122 nets
    * - SPEF, each
-     - 101.5 MB
+     - 106.2 MB
      - every net of the netlist with more than one pin
    * - SDC, ``func``, ``func_1g2`` and ``shift``
-     - 90 kB each
-     - setup slack +116.0 ps (``func``, 940 ps), +10.2 ps (``func_1g2``, 833 ps) and +2,187.2 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
+     - 97 kB each
+     - setup slack +115.1 ps (``func``, 940 ps), +11.1 ps (``func_1g2``, 833 ps) and +2,187.6 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
    * - Liberty, each corner
-     - 181 kB
+     - 186 kB
      - 219 pins, 318 timing groups of 636 arcs, from the 940 ps constraints. An arc does not depend on the period, so the models serve both grades.
    * - Scan chains
-     - 562 kB
-     - 16 chains of 89 to 999 flops, 15,064 scan flops
+     - 575 kB
+     - 16 chains of 92 to 999 flops, 15,064 scan flops
 
 Clocks
 ------
@@ -230,7 +230,7 @@ The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8
 
 The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
 
-The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. On r34 the sign-off read 1.81% on VDD and 1.61% on VSS at the 1.064 GHz grade's full-load power of 46.6 mW, and 1.91% and 1.63% at the 1.2 GHz grade's 48.0 mW, so 2.38% and 2.04% at 1.25 times full load at 1.2 GHz, the larger of the two grades. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 2.38 of the 3% on VDD and 2.04 on VSS at the 1.2 GHz grade (2.26 and 2.01 at 1.064 GHz), and the chip's drop to the bumps must fit in the remaining 0.62% (3.9 mV) on VDD and 0.96% (6.0 mV) on VSS, because the drops of the levels add.
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. On r38 the sign-off read 1.50% on VDD and 1.63% on VSS at the 1.064 GHz grade's full-load power of 46.8 mW, and 1.56% and 1.65% at the 1.2 GHz grade's 48.3 mW, so 1.95% and 2.06% at 1.25 times full load at 1.2 GHz, the larger of the two grades. The worst nodes lie at the SSS metric SRAMs (VSS at both grades, VDD at 1.064 GHz) and at the FFT work memory (VDD at 1.2 GHz). A second set of M5 and M6 straps, halfway between the others, covers the placed SSS lane array, where the full-load current of the logic is highest. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 1.95 of the 3% on VDD and 2.06 on VSS at the 1.2 GHz grade (1.88 and 2.04 at 1.064 GHz), and the chip's drop to the bumps must fit in the remaining 1.05% (6.6 mV) on VDD and 0.94% (5.9 mV) on VSS, because the drops of the levels add.
 
 Routing
 -------
@@ -393,16 +393,16 @@ Estimates
 ---------
 
 - The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
-- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r34 it is 46.6 mW at full load at 1.064 GHz, of which 8.4 mW are standard cells, 5.1 mW SRAM Liberty power and 33.0 mW the fixed figure, and 48.0 mW at 1.2 GHz (9.4, 5.6 and 33.0 mW). The SRAM Liberty power fell from 19.7 mW on r26 because each SRAM's clock now stops when it is not accessed.
-- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r34 gives 38.5 mW at full load (10 SRAMs enabled), 22.3 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none) at 1.064 GHz, and 39.5, 22.7 and 2.0 mW at 1.2 GHz. An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
+- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r38 it is 46.8 mW at full load at 1.064 GHz, of which 8.7 mW are standard cells, 5.1 mW SRAM Liberty power and 33.0 mW the fixed figure, and 48.3 mW at 1.2 GHz (9.7, 5.6 and 33.0 mW). Each SRAM's clock stops when it is not accessed.
+- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r38 gives 38.8 mW at full load (10 SRAMs enabled), 22.3 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none) at 1.064 GHz, and 39.8, 22.7 and 2.0 mW at 1.2 GHz. An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
 - ``make workload-reports`` prints both totals for each workload (``scripts/power_units.py table``). Both rest on assumed SRAM power, so they and the IR drop are estimates. The power shares count standard cells only.
 - The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
 
 Open items and known weaknesses
 -------------------------------
 
-- On r34, the closing layout of release 1.4, the sign-off's size, timing, clock, electrical, power and IR checks pass at both grades, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 44.7% of ``full_load`` at 1.064 GHz against 45% (3.780 of 8.460 mW, ``scripts/power_share.py``) and 44.4% at 1.2 GHz. ``README.md`` gives every target against its result.
+- On r38, the closing layout of release 1.4.1, the sign-off's size, timing, clock, electrical, power and IR checks pass at both grades, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 44.1% of ``full_load`` at 1.064 GHz against 45% (3.830 of 8.680 mW, ``scripts/power_share.py``) and 43.6% at 1.2 GHz. ``README.md`` gives every target against its result.
 - The SRAMs have typical timing views only, so their paths are estimates at every corner (see Estimates).
-- Hold slack at FF on r34 is +7.7 ps in both modes. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
-- The flow repairs hold after routing and recovers leakage on the sign-off's extraction of the routed DEF, so the two read the same hold at every capture SRAM data input on r34, +9.81 ps at the worst (``runs/r27_power_recovery.rst``); on r26 the flow's own extraction read them up to 5.9 ps better.
+- Hold slack at FF on r38 is +8.0 ps in both modes. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
+- The flow repairs hold after routing and recovers leakage on the sign-off's extraction of the routed DEF, so the two read the same hold at every capture SRAM data input (on r34, +9.81 ps at the worst, ``runs/r27_power_recovery.rst``); on r26 the flow's own extraction read them up to 5.9 ps better.
 - A PSS lag is still chosen per half-frame on the 2-sample grid of the decimated correlation, and for a cell near the noise in every half-frame it can still be up to 6 samples off (``doc/plan.rst``, Known weaknesses).
