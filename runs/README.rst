@@ -453,6 +453,24 @@ cells).
      - 0 short (24 over the adjusted capacity)
      - 0
      - 41,296 um2, 57%
+   * - r38a
+     - range check, ``COMMAND`` bits and APB reset flag, 60,057 cells by sign-off's count (``812afe3``); lane straps from the placed lanes (``8a80c01``)
+     - routed; insertion 354.1 ps over the limit of 350 ps (``r38_fixes.rst``)
+     - +11.0 (833 ps)
+     - 0
+     - +8.1
+     - 0 short (6 over the adjusted capacity)
+     - 0
+     - 41,296 um2, 57%
+   * - r38
+     - as r38a (``0050ab2``)
+     - small-end swap on the trunk only; closing layout of release 1.4.1, insertion 342.3 ps (``r38_fixes.rst``)
+     - +11.1 (833 ps)
+     - 0
+     - +8.0
+     - 0 short (5 over the adjusted capacity)
+     - 0
+     - 41,296 um2, 57%
 
 Records:
 
@@ -497,6 +515,9 @@ Records:
   each change at both grades, the closing layout r34, the hold at the SRAM
   data inputs after the flow's extraction change, the FIFO while a word
   waits, and the release run.
+- ``r38_fixes.rst``: the four defects of release 1.4.1, the insertion delay
+  of r38a and its cause, the lane straps of r34 and r38, the closing layout
+  r38 with its tests and power, and the release run.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
@@ -504,7 +525,7 @@ frozen outline; r08 was the database of the first recorded whole sign-off, and
 r10 that of the second. r13 was the closing layout of release 1.0, and its
 power and IR drop by workload are in ``r13_workloads.rst``. r18 is the closing
 layout of release 1.1, r20 that of release 1.2, r26 that of release 1.3,
-closed at 833 ps and signed off at both speed grades, and r34 that of release 1.4. ``ci_lanes.rst`` records the timing of the CI stages.
+closed at 833 ps and signed off at both speed grades, r34 that of release 1.4, and r38 that of release 1.4.1. ``ci_lanes.rst`` records the timing of the CI stages.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers
