@@ -246,6 +246,8 @@ On the RTL of release 1.3 the mutant check at 1.064 GHz catches 29 of 30 over al
 
 On the RTL of release 1.4, with the SRAM clock gates and the report FIFO's storage gate (``doc/plan.rst``, "Power recovery at both grades"), the release run of ``make signoff`` (release commit ``a748cd3``) catches 28 of 30 over all modules and 18 of 20 in control logic at 1.064 GHz, and 28 of 30 and 17 of 20 at 1.2 GHz. The RTL change moved the draw: the survivors are draws 1 (the PSS bit 0 of ``LAST_READ``), 26 (the reset of the request synchronizer's second stage in ``ncs_regs`` stuck at 0), 96 and 106, each listed below with the reason no output shows it, and at 1.2 GHz draw 101 as in 1.3. Draw 21, a capture SRAM gate's enable stuck at 1 at the macro's ``ce_in``, was set aside by the sign-off's rule for a RAM's idle pins and redrawn; the wrapper's assertion reports it in every bench run, and the fault ``sram_enable_idle`` shows that check live. Draw 24, ``u_core_reset.stage1`` inverted, hung the ``backpressure`` run and is not among the survivors. The bench is locked for release 1.4, so no case was added for the survivors.
 
+On the RTL of release 1.4.1, with the range check in 8 bits, the reserved bits of ``COMMAND`` and the APB reset flag handshake, the release run of ``make signoff`` catches 28 of 30 over all modules and 17 of 20 in control logic at both grades. The survivors are draws 1, 26, 96 and 106 as in 1.4, and draw 101 at both grades, since the handshake took away the meeting of a second context acknowledge with a later request that the ``core_reset`` case had shown at 1.064 GHz. The bench is locked, so no case was added.
+
 Survivors
 ~~~~~~~~~
 
@@ -259,7 +261,7 @@ Survivors
    * - ``ncs_sram_256x128.sv``: a capture SRAM's enable stuck at 1
      - The macro of ring bank 0 is then enabled in every cycle. Without a write strobe it only reads the word at its address register, and the capture unit registers a bank's read data only in the third cycle after a ``ring_rd`` to that bank. No sample, ring word or report changes in any run. Only power differs, in every cycle. The wrapper's assertion ``enable without an access`` reports it in every bench run, and the sign-off fault ``sram_enable_idle`` ties the same enable high to show that check live. The sign-off sets such a mutant aside as a change of a RAM's pins while idle when its analysis finishes, which it did not in the release run.
    * - ``ncs_sync.sv``: the reset of the request synchronizer's second stage in ``ncs_regs`` stuck at 0
-     - Only the second stage loses its reset. The first stage still resets to 1, so from the second edge after the reset rises on, whether the reset still holds there or not, the second stage is 1 as before. In the cycle after the first reset edge it holds the first stage's old value instead. On that same edge the reset has put the responder into ``WAIT_LOW`` and set ``core_reset_flag``, and ``WAIT_LOW`` moves on only with the flag low. The only other reader, ``dropped``, may be set in that cycle, but it is cleared in ``IDLE`` before any context access uses it. Every run starts with a reset and ``core_reset`` and ``apb_reset`` add more, and no output differs in any of them. Power differs by at most two toggles of that flop a reset.
+     - Only the second stage loses its reset. The first stage still resets to 1, so from the second edge after the reset rises on, whether the reset still holds there or not, the second stage is 1 as before. In the cycle after the first reset edge it holds the first stage's old value instead. On that same edge the reset has put the responder into ``WAIT_LOW`` and set ``core_reset_flag``, and ``WAIT_LOW`` moves on only with the flag low. Of the other readers, ``dropped`` may be set in that cycle, but it is cleared in ``IDLE`` before any context access uses it, and the acknowledge of ``apb_reset_flag`` is held in reset in that cycle. Every run starts with a reset and ``core_reset`` and ``apb_reset`` add more, and no output differs in any of them. Power differs by at most two toggles of that flop a reset.
    * - ``ncs_sss_lane.sv``: ``seq_run && seq_odd`` inverted for ``even_state`` of one lane
      - The even-subcarrier generator then steps after every even subcarrier, and in clocked cycles outside the sequence timeline, instead of after every odd subcarrier. The odd generator and z keep their steps. A pass reads its 16 words in consecutive lane slots, so its sequence timeline runs without a gap from the cycle after ``seq_load`` to subcarrier 63, and before subcarrier 2i the generator has stepped i times in both cases. The steps that differ fall after the pass's last subcarrier, in idle clocked cycles or in reset, and the next ``seq_load`` replaces the state before it is used again. No input of ``ncs_top`` can put a gap into a pass, since ``lane_slot`` comes from the FFT's slot counter, which runs while ``sss_busy`` is high, through every read of a sweep. Every metric and result is the same in ``detect`` and ``full_load``. The SSS unit bench with this change in every lane passes at 24, 32, 40 and 48 lanes, including the reset in mid-sweep.
    * - ``ncs_sched_context.sv``: ``!ctx_ack`` stuck at 1 in ``u_sched.u_port.apb_pending``

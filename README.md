@@ -30,46 +30,47 @@ Every figure comes from the run and commit named in its row, on the closing layo
 | Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 60,057 at 24 lanes | 60,057 | sign-off on r38 | `0050ab2` | `synth_cells` |
 | SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `0050ab2` | `bench_sss_symbol_cycles` |
 | Router violations | none | none | same layout | flow on r38 | `0050ab2` | |
-| DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 2 of 2 | release run of `make signoff` on r34 | `a748cd3` | |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | release run of `make signoff` | `a748cd3` | |
+| DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 3 of 3 | release run of `make signoff` on r38 | `d47ca4c` | |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | release run of `make signoff` | `d47ca4c` | |
 
-Power, window and energy of each workload at both grades of 1.4, beside releases 1.3 and 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz; r34 at commit `019184f`):
+Power, window and energy of each workload at both grades of 1.4.1, beside releases 1.4 and 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz; r38 at commit `0050ab2`). Release 1.3 (r26) read 0.955 and 0.990 mW in `idle`, 3.866 and 4.285 mW in `measure` and 8.788 and 9.837 mW in `full_load` at 1.064 and 1.2 GHz.
 
-| Workload | 1.2 (r20), 1.064 GHz | 1.3 (r26), 1.064 GHz | 1.3 (r26), 1.2 GHz | 1.4 (r34), 1.064 GHz | 1.4 (r34), 1.2 GHz |
+| Workload | 1.2 (r20), 1.064 GHz | 1.4 (r34), 1.064 GHz | 1.4 (r34), 1.2 GHz | 1.4.1 (r38), 1.064 GHz | 1.4.1 (r38), 1.2 GHz |
 |---|---|---|---|---|---|
-| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ | 3.866 mW, 3,287 ns, 181.4 nJ | 4.285 mW, 2,917 ns, 168.5 nJ | 3.777 mW, 3,287 ns, 132.7 nJ | 4.189 mW, 2,917 ns, 119.8 nJ |
-| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ | 8.788 mW, 30,464 ns, 1,873.2 nJ | 9.837 mW, 27,029 ns, 1,753.1 nJ | 8.436 mW, 30,464 ns, 1,418.1 nJ | 9.445 mW, 27,029 ns, 1,298.2 nJ |
-| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ | 0.955 mW, 10,419 ns, 517.6 nJ | 0.990 mW, 9,244 ns, 476.4 nJ | 0.826 mW (826.4 uW, against 826.1 uW on r20), 10,419 ns, 367.2 nJ | 0.850 mW, 9,244 ns, 326.0 nJ |
-| `idle` share, `scripts/power_share.py` | 9.8% | 11.2% | 10.3% | 10.2% | 9.3% |
-| `measure` share, `scripts/power_share.py` | 42.7% | 44.0% | 43.6% | 44.7% | 44.4% |
+| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ | 0.826 mW, 10,419 ns, 367.2 nJ | 0.850 mW, 9,244 ns, 326.0 nJ | 0.846 mW, 10,419 ns, 367.4 nJ | 0.873 mW, 9,244 ns, 326.2 nJ |
+| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ | 3.777 mW, 3,287 ns, 132.7 nJ | 4.189 mW, 2,917 ns, 119.8 nJ | 3.819 mW, 3,287 ns, 132.9 nJ | 4.236 mW, 2,917 ns, 119.9 nJ |
+| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ | 8.436 mW, 30,464 ns, 1,418.1 nJ | 9.445 mW, 27,029 ns, 1,298.2 nJ | 8.659 mW, 30,464 ns, 1,424.7 nJ | 9.695 mW, 27,029 ns, 1,304.7 nJ |
+| `idle` share, `scripts/power_share.py` | 9.8% | 10.2% | 9.3% | 10.2% | 9.4% |
+| `measure` share, `scripts/power_share.py` | 42.7% | 44.7% | 44.4% | 44.1% | 43.6% |
 
-Against 1.3, `idle` falls by 128.5 uW at 1.064 GHz and 140.3 uW at 1.2 GHz, `measure` by 89.8 and 96.5 uW, and `full_load` by 352 and 392 uW. The energy fell more than the power, since the SRAMs' Liberty power, which the energy counts, lost most of its clock power to the SRAM gates.
+Against 1.3, `idle` falls by 108.9 uW at 1.064 GHz and 117.3 uW at 1.2 GHz, `measure` by 47.5 and 48.8 uW, and `full_load` by 129 and 142 uW. Against 1.4 the block draws more in every workload (19.6 uW more in `idle` at 1.064 GHz): its clock trunk above the level-1 gates has 44 buffers drawing 197.3 uW in `idle`, against 31 buffers and 172.8 uW on r34, and the logic leaks 5.4 uW more (`runs/r38_fixes.rst`).
 
-By the specification's SRAM assumption (3 mW for an enabled SRAM, 0.1 mW for another), full load takes 38.5 mW at 1.064 GHz and 39.5 mW at 1.2 GHz (estimates, 10 of 11 SRAMs enabled).
+By the specification's SRAM assumption (3 mW for an enabled SRAM, 0.1 mW for another), full load takes 38.8 mW at 1.064 GHz and 39.8 mW at 1.2 GHz on r38 (estimates, 10 of 11 SRAMs enabled).
 
 The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included. The shares in the table above come from `scripts/power_share.py`, which times the same windows with its own activity mapping.
 
 ## Status
 
-Release 1.4 (commit `a748cd3`, closing layout r34) is signed off at both grades: `make signoff` from a clean checkout gives SIGNOFF PASS for `ncs` at 1.064 GHz and for `ncs_1g2` at 1.2 GHz on the same layout, with 16 of 16 figures agreeing in each grade's column (recorded under Releases below). It wins back most of the power that closing at 833 ps cost release 1.3, with the margins of 1.3 kept; three power targets of the release are missed by the figures listed under Open.
+Release 1.4.1 (closing layout r38) mends four defects of release 1.4 on one new layout. `make signoff` from a clean checkout of commit `d47ca4c` gives SIGNOFF PASS for `ncs` at 1.064 GHz and for `ncs_1g2` at 1.2 GHz on the same layout, with 16 of 16 figures agreeing in each grade's column (recorded under Releases below). The power targets of release 1.4 that r34 missed are missed by more on r38, as listed under Open.
 
-Changed since 1.3:
+Changed since 1.4:
 
-- Each SRAM wrapper clocks its macro through a clock gate opened by the access request, so the five SRAMs that hung on the clock trunk (the four capture rings and the PSS metric SRAM) stop when they are not used. `idle` fell by 54.6 uW at 1.064 GHz (r35 against r26).
-- The flow repairs hold after routing and recovers leakage on the routed DEF extracted as the sign-off extracts it, so the two read the same hold at the capture SRAM data inputs (they were up to 5.9 ps apart on r26). The recovery takes SLVT cells first, to RVT and then to LVT, and LVT cells last, and keeps 11 ps of setup slack at 833 ps. The constraints are read again on the routed parasitics, so that the port budgets count from the register that the sign-off picks (review case R6-1).
-- Clock buffers that drive four clock pins at most on a short net take BUFx4 after the tree is built: 44.7 uW less clock power in `idle` (r37 against r36). Insertion rises to 331.9 ps and skew to 60.4 ps, within 350 and 80 ps.
-- The report FIFO's eight storage words have a clock gate of their own, opened by a push, so they stop while a report waits for `rpt_ready` (review case R5-4 of 1.3): about 0.055 mW at 1.064 GHz while a word waits.
-- Against 1.3, `idle` falls by 128.5 uW at 1.064 GHz and 140.3 uW at 1.2 GHz, and `measure` by 89.8 and 96.5 uW, with setup at 833 ps at +10.2 ps and hold at +7.7 ps (`runs/r27_power_recovery.rst`). The bench is unchanged, and every bench output stays bit-exact.
+- The scheduler sums `first` and `count` in 8 bits, so every range past context 63 ends with a job error report (code 1), also where the sum reaches 128 or more (first 63 and count 65, say).
+- `COMMAND` keeps and returns only `op`, `first` and `count`, so its bits 7:3 read as 0.
+- With its reset the APB side raises `apb_reset_flag`, and it raises no request until the core side, idle with the old request seen low and its acknowledge low, has acknowledged the flag. A transfer after an APB reset therefore gets its own answer also when `clk` stopped before the core side saw the old request fall. The first register read after an APB reset has 8 wait states instead of 4 (`doc/interface/registers.rst`, Resets).
+- The second set of M5 and M6 straps covers the placed lane array: after global placement the flow builds the grid again with the set over the box of the lane cells, and the layout check in CI (`lanes`) holds the lanes within half a strap pitch of the set. On r34 only 22% of the lane cells lay under it (`runs/r38_fixes.rst`). The VDD drop at full load fell from 1.81% to 1.50% at 1.064 GHz.
+- The small-end swap of the clock tree takes BUFx4 only on the trunk, which kept the insertion delay of the new layout at 342.3 ps (354.1 ps with the swap below the gates too).
+- The fault `context_request_twice` is caught by the scheduler's unit bench, which checks one acknowledge for each context request, and is planted at both grades.
 
 Open (`signoff/pending` lists the first three):
 
-- `idle` at 1.064 GHz reads 0.8264 mW against release 1.2's 0.8261 mW, 0.3 uW over, after changes at four causes. The layouts that read less (812.9 uW on r37) kept under +10 ps of setup at 833 ps. The 1.2 GHz target for `idle` is met.
-- `measure` at 1.064 GHz reads 3.777 mW against 3.697 mW. The FFT is busy in 87% of its window, and its dynamic power and the SLVT cells of its 833 ps paths hold most of the rest; retiming it would change the cycle counts that the locked bench fixes. The 1.2 GHz target for `measure` is met.
-- The `measure` share reads 44.7% at 1.064 GHz against release 1.2's 42.7% (45% is the specification's limit, which holds).
-- While a report waits for `rpt_ready`, the scheduler's level-1 gate stays open: the block draws 0.48 mW more at 1.064 GHz and 0.55 mW more at 1.2 GHz, 0.43 and 0.48 mW of it in `u_sched` (r30a). No power workload holds `rpt_ready` low.
+- `idle` at 1.064 GHz reads 0.846 mW against release 1.2's 0.826 mW (0.826 mW on r34). The clock trunk of r38 has 44 buffers drawing 197.3 uW in `idle` (31 and 172.8 uW on r34), and the 2,884 SLVT logic cells that the 833 ps paths hold leak 255.4 uW. The 1.2 GHz target for `idle` is met (117.3 uW under 1.3, where 108.9 uW were needed).
+- `measure` at 1.064 GHz reads 3.819 mW against 3.697 mW. The FFT is busy in 87% of its window, and its dynamic power and the SLVT cells of its 833 ps paths hold most of the rest; retiming it would change the cycle counts that the locked bench fixes. The 1.2 GHz target for `measure` is met (48.8 uW under 1.3, where 47.5 uW were needed).
+- The `measure` share reads 44.1% at 1.064 GHz against release 1.2's 42.7% (45% is the specification's limit, which holds).
+- While a report waits for `rpt_ready`, the scheduler's level-1 gate stays open: the block drew 0.48 mW more at 1.064 GHz and 0.55 mW more at 1.2 GHz, 0.43 and 0.48 mW of it in `u_sched`, on r30a of release 1.4 (not measured again on r38). No power workload holds `rpt_ready` low.
 - The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
-- The bench runs take about 60 to 120 s together, depending on the load of the machine, against the sign-off's aim of 40 s: `search16` alone needs 6.15 million cycles at the minimum sample spacing (`doc/checks.rst`).
-- On the RTL of 1.4 the mutant check catches 28 of 30 and 18 of 20 at 1.064 GHz, and 28 of 30 and 17 of 20 at 1.2 GHz. Four survivors (1, 26, 96 and 106) are listed in `doc/checks.rst` with the reason no output shows them. At 1.2 GHz, draw 101 (`!ctx_ack` stuck at 1) is a real defect that the locked bench catches only at 1.064 GHz, and the fault `context_request_twice`, which plants it, is planted at 1.064 GHz only, as in 1.3.
+- The bench runs take about 80 to 210 s together, depending on the load of the machine, against the sign-off's aim of 40 s: `search16` alone needs 6.15 million cycles at the minimum sample spacing (`doc/checks.rst`).
+- On the RTL of 1.4.1 the mutant check catches 28 of 30 and 17 of 20 at both grades. Five survivors (draws 1, 26, 96, 101 and 106) are listed in `doc/checks.rst` with the reason no output of the locked bench shows them. Draw 101 (`!ctx_ack` stuck at 1 in the context port) is a real defect of the port's handshake, which the scheduler's unit bench catches, but the sign-off's mutant check runs the locked bench only.
 
 ## Releases
 
@@ -77,11 +78,26 @@ Each release is named by its commit. Tags are not relied on, since a checkout ma
 
 | Release | Commit | Closing layout | Built from | Sign-off |
 |---|---|---|---|---|
+| 1.4.1 | `d47ca4c` | r38 | `0050ab2` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 16 of 16 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.4 | `a748cd3` | r34 | `019184f` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 16 of 16 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.3 | `5e4b5fe` | r26 | `8637ac5` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 15 of 15 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.2 | `b049495` | r20 | `9eeedca` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (recorded below). `make views` fails on `b049495` at the spare flops' unclocked pins; the views of 1.2 come from `03a178b`, whose read-back accepts them, on the same layout |
 | 1.1 | `d833f9b` | r18 | `b502dc7` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (`705f443`) |
 | 1.0 | `bb9816f` | r13 | `bb9816f` | whole sign-off on r13: SIGNOFF PASS; the project's `measure` share read 56.1% against 45%, so 1.0 missed that target |
+
+Release 1.4.1 is commit `d47ca4c`. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it, beside a copy of the lock. It rebuilt the layout from the RTL to GDS, and the final DEF and netlist are byte for byte those of r38 (MD5 `aafc0f683c1e...` and `4c51efbd4285...`). It then ran the whole sign-off of both grades beside the project's own checks in 146 minutes, recorded the figures of both in `runs/signoff.csv`, and compared the table above with each grade's column. The results:
+
+- Gate-level runs: 24 of 24 items at each grade.
+- DRC and LVS: pass (DRC on the sign-off's sample of 89 of the die's 442 windows, with 69,593 markers in 15 rules that stock blocks break too not judged).
+- Faults: 3 of 3 caught at each grade.
+- Mutants: 28 of 30 and 17 of 20 caught at each grade.
+
+`make views` then ran on the same checkout and passed in 19 minutes. Its read-back at SS gives +115.1 ps in `func`, +11.1 ps in `func_1g2` and +2,187.6 ps in `shift`. The last lines of `make signoff`:
+
+```
+make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 16 of 16 figures agree
+make signoff: SIGNOFF PASS ncs_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 2 passed and 0 failed; compare_figures: 16 of 16 figures agree
+```
 
 Release 1.4 is commit `a748cd3`. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it, beside a copy of the lock. It rebuilt the layout from the RTL to GDS, and the final DEF and netlist are byte for byte those of r34 (MD5 `a7d2191c7298...` and `7989a0a019ba...`). It then ran the whole sign-off of both grades beside the project's own checks in 177 minutes, recorded the figures of both in `runs/signoff.csv`, and compared the table above with each grade's column. The results:
 
@@ -117,7 +133,7 @@ Release 1.2 is commit `b049495`. `make signoff SIGNOFF_FLAGS=--record` ran on a 
 make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 15 of 15 figures agree
 ```
 
-The run records of the closing layouts, with the worst paths of each mode, are `runs/r27_power_recovery.rst` (1.4), `runs/r22_speed_grade.rst` (1.3), `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
+The run records of the closing layouts, with the worst paths of each mode, are `runs/r38_fixes.rst` (1.4.1), `runs/r27_power_recovery.rst` (1.4), `runs/r22_speed_grade.rst` (1.3), `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
 
 ## Layout of the repository
 
@@ -138,7 +154,7 @@ The run records of the closing layouts, with the worst paths of each mode, are `
 
 ## Use
 
-The test command is `make ci`. It runs the model tests, the sign-off command's lock, design, bench, coverage and mutant checks at 1.064 GHz and its lock, design and bench checks at 1.2 GHz, synthesis through placement with the placement, floorplan and scan checks, the equivalence check of the placed netlist against the RTL, and the early sign-off of both grades on the placed layout. The early sign-off judges constraints and taps, not slack, so the timing of each grade is left to `make signoff`. The bench checks run beside the flow, and after placement beside the layout checks and the early sign-off, with 15 threads at most in all (`CI_BENCH_JOBS`, `CI_LAYOUT_THREADS` and `CI_EARLY_JOBS` set the shares). Each lane's output is printed when the lane ends, and the target fails if any stage failed.
+The test command is `make ci`. It runs the model tests, the sign-off command's lock, design, bench, coverage and mutant checks at 1.064 GHz and its lock, design and bench checks at 1.2 GHz, synthesis through placement with the placement, floorplan, scan and lane-strap checks, the equivalence check of the placed netlist against the RTL, and the early sign-off of both grades on the placed layout. The early sign-off judges constraints and taps, not slack, so the timing of each grade is left to `make signoff`. The bench checks run beside the flow, and after placement beside the layout checks and the early sign-off, with 15 threads at most in all (`CI_BENCH_JOBS`, `CI_LAYOUT_THREADS` and `CI_EARLY_JOBS` set the shares). Each lane's output is printed when the lane ends, and the target fails if any stage failed.
 
 | Target | What it does |
 |---|---|
