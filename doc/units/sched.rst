@@ -107,7 +107,7 @@ With this order the next job's transforms start at most one CRS transform after 
 
 The result of a sweep arrives with ``sss_done`` after the sweep's tail, while the next sweep runs. It is held in a result register and written to the context within a few cycles, long before the next result.
 
-Reports leave during the window, one context at a time in context order, because sweep results and measurements end in that order. A report is started only when the FIFO is not full, so inside a window the scheduler never waits in ``ST_PUSH`` and a full FIFO never holds back a result. With measurement, each cell's reports wait for its CRS transform, which runs behind the next job's PSS and SSS transforms. The last two cells of a window have no later job and report sooner after their sweeps, so the sweep period is the report cadence of the cells before the last two of a window. The full-load run measures it from the report stream (``sss_symbol_cycles``).
+Reports leave during the window, one context at a time in context order, because sweep results and measurements end in that order. A report is started only when the FIFO is not full, so inside a window the scheduler never waits in ``ST_PUSH`` and a full FIFO never holds back a result. With measurement, each cell's reports wait for its CRS transform, which runs behind the next job's PSS and SSS transforms. The last two cells of a window have no later job and report sooner after their sweeps, so the sweep period is the report cadence of the cells before the last two of a window. With four CRS symbols a cell, the reports of a cell follow the start of its sweep by a time that varies between these cells by up to 18 cycles (full-load run at 940 and 833 ps), so over k intervals the report cadence lies within 18 / k cycles of the sweep period. The full-load run measures the cadence from the report stream (``sss_symbol_cycles``).
 
 .. list-table:: Full-load run with ``CFG_MEASURE`` = 0x01
    :header-rows: 1
@@ -129,7 +129,7 @@ Reports leave during the window, one context at a time in context order, because
      - 1,664
      - 1,344
 
-The figure averages over eight sweeps. The time from a cell's last CRS transform to ``crs_done`` depends on the cell by a cycle or so, and the first transform of a window can take two cycles more with the FFT's lane slot phase.
+The figure averages over eight sweeps. With one CRS symbol a cell, the time from a cell's last CRS transform to ``crs_done`` depends on the cell by a cycle or so, and the first transform of a window can take two cycles more with the FFT's lane slot phase.
 
 CRS measurement
 ~~~~~~~~~~~~~~~
