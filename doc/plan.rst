@@ -108,6 +108,8 @@ Insertion delay
 
 The clock enters at the middle of the east edge, so the farthest sink is about 280 um of Manhattan wire away. The budget of 350 ps at SS covers the trunk buffers on M5 to M7, the level-1 gate near the root, a branch buffer, the level-2 gate near the sinks, and the small gate that synthesis puts in front of each register group with a shared enable. Of the 3,427 lane flops, 398 sit behind one gate level, 2,546 behind two and 483 behind three (r10). Clock nets are routed with double spacing at the least width, because the width table of M5 to M7 has no step at twice the least width (M5 goes from 0.024 to 0.12 um).
 
+Above the level-1 gates the tree runs in every cycle, so delay there costs power in every workload. The tree builder balances the trunk with clock buffers. The eight synchronizer and reset flops of ``clk`` and the eight of ``pclk``, which no gate drives, would sit at the end of chains of single-fanout buffers as deep as the gated branches, and shallow gated branches get a buffer that drives one buffer. After the tree is built, ``flow/clock_delay.tcl`` rebuilds each branch that ends at registers alone as one leaf buffer at the registers behind delay cells (HB1xp67 to HB4xp67), and each chain of padding buffers as delay cells, sized until the branch's arrival is within 4 ps of what the tree gave it. Where no size comes that close, the nearest is kept, and at the ungated registers an early arrival is preferred to a late one, which would raise the insertion delay. A delay cell gives 30 to 80 ps at SS for about a quarter of the internal power of one BUFx4, which gives 30 ps.
+
 Power
 ~~~~~
 

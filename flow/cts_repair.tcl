@@ -102,9 +102,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "NCS clock ends: $end_swaps trunk buffers with four clock pins at most took BUFx4"
 
-# CLOCK ROUTING RULE
-assign_ndr -ndr ncs_clock -all_clocks
-
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean register arrival once the tree stands, so
 # the constraints are read again. The layout keeps scan_en free.
@@ -112,6 +109,12 @@ set ::clock_tree_built 1
 source $::env(NCS_FUNC_SDC)
 source $::env(NCS_ROOT)/flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
+
+# DELAY ON THE TRUNK
+source $::env(NCS_ROOT)/flow/clock_delay.tcl
+
+# CLOCK ROUTING RULE
+assign_ndr -ndr ncs_clock -all_clocks
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -61,7 +61,7 @@ $(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/floorplan.def $(addprefix $(NCS_ROOT)/fl
 # CLOCK TREE
 cts: $(ORFS_RESULTS)/4_cts.odb
 
-$(ORFS_RESULTS)/4_cts.odb: $(FLOW_BUILD)/placed.def $(NCS_ROOT)/flow/cts_setup.tcl $(NCS_ROOT)/flow/cts_repair.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(FLOW_BUILD)/placed.def $(addprefix $(NCS_ROOT)/flow/,cts_setup.tcl cts_repair.tcl clock_delay.tcl)
 	$(ORFS_MAKE) do-cts > $(FLOW_BUILD)/cts.log 2>&1 || (tail -40 $(FLOW_BUILD)/cts.log; exit 1)
 
 # ROUTING
