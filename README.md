@@ -4,73 +4,67 @@
 
 ![Routed block, cells colored by unit](runs/ncs_units.png)
 
-The picture is drawn from the closing layout r38 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups. Each unit sits by the memories it reads and writes: the PSS correlator by its metric SRAM on the west edge, the FFT around its work memory, the scheduler under its context SRAM, and the SSS metric path under the four metric SRAMs. The SSS lane array and the FFT's radix-8 lanes are the exceptions, placed by the data they take in (`doc/integration.rst`, Unit placement). A second set of M5 and M6 supply straps covers the SSS lane array wherever the placer puts it (south-east, from 119 to 166 um in x and 15 to 127 um in y of the core on r38).
+The picture is drawn from the closing layout r39 by `scripts/picture_units.py` (`make units-picture`). The black frames are the 57 spare cell groups. Each unit sits by the memories it reads and writes: the PSS correlator by its metric SRAM on the west edge, the FFT around its work memory, the scheduler under its context SRAM, and the SSS metric path under the four metric SRAMs. The SSS lane array and the FFT's radix-8 lanes are the exceptions, placed by the data they take in (`doc/integration.rst`, Unit placement). A second set of M5 and M6 supply straps covers the SSS lane array wherever the placer puts it (south-east, from 119 to 166 um in x and 15 to 127 um in y of the core on r39).
 
 ## Targets and results
 
-Every figure comes from the run and commit named in its row, on the closing layout r38 of release 1.4.1, built from commit `0050ab2` and closed at 833 ps: the sign-off's slack, electrical, clock, size, power and IR checks of each grade (`signoff/ncs.toml` at 1.064 GHz, `signoff/ncs_1g2.toml` at 1.2 GHz) and the project's own checks at each grade. Release 1.4 (r34) read these: setup +116.0 ps and +10.2 ps, hold +7.7 ps, insertion 331.9 ps, skew 60.4 ps, IR 1.81% (VDD) and 1.61% (VSS) at 1.064 GHz and 1.91% and 1.63% at 1.2 GHz, `idle` 10.2% and 9.3%, `measure` 44.7% and 44.4%, SLVT 5.1%, 59,296 synthesized cells. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares, in each grade's column.
+Every figure comes from the run and commit named in its row, on the closing layout r39 of release 1.4.2, built from commit `41ac060` and closed at 833 ps: the sign-off's slack, electrical, clock, size, power and IR checks of each grade (`signoff/ncs.toml` at 1.064 GHz, `signoff/ncs_1g2.toml` at 1.2 GHz) and the project's own checks at each grade. Release 1.4.1 (r38) read these: setup +115.1 ps and +11.1 ps, hold +8.0 ps, insertion 342.3 ps, skew 53.2 ps, IR 1.50% (VDD) and 1.63% (VSS) at 1.064 GHz and 1.56% and 1.65% at 1.2 GHz, `idle` 10.2% and 9.4%, `measure` 44.1% and 43.6%, SLVT 5.2%, 60,057 synthesized cells. `runs/README.rst` has the table of layout runs. The last column names the figure that `make signoff` compares, in each grade's column.
 
 | Target | Limit | 1.064 GHz | 1.2 GHz | Run | Commit | Figure |
 |---|---|---|---|---|---|---|
-| Setup slack at SS, both modes, with OCV | >= 0 | +115.1 ps | +11.1 ps | sign-off on r38 | `0050ab2` | `setup_slack_ns` |
-| Hold slack at FF, both modes | >= 0 | +8.0 ps | +8.0 ps | sign-off on r38 | `0050ab2` | `hold_slack_ns` |
-| Clock insertion delay at SS, every register and SRAM | 350 ps | 342.3 ps | 342.3 ps | `scripts/clock_insertion.tcl` on r38 | `0050ab2` | `clock_insertion_ps` |
-| Clock skew at SS | 80 ps | 53.2 ps | 53.2 ps | `scripts/clock_insertion.tcl` on r38 | `0050ab2` | `clock_skew_ps` |
-| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 1.63% (VSS), 1.50% (VDD) | 1.65% (VSS), 1.56% (VDD) | sign-off on r38 | `0050ab2` | `ir_drop_pct` |
-| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 46.8 mW | 48.3 mW | sign-off on r38 | `0050ab2` | `power_mw` |
-| Leakage in the power at full load, as the sign-off counts it | reported | 1.915 mW | 1.915 mW | sign-off on r38 | `0050ab2` | `leakage_power_mw` |
-| Idle standard-cell power, share of full load | 15% | 10.2% (0.889 of 8.680 mW) | 9.4% (0.915 of 9.720 mW) | `scripts/power_share.py` on r38 | `0050ab2` | `idle_power_pct` |
-| Measure standard-cell power, share of full load | 45% | 44.1% (3.830 of 8.680 mW) | 43.6% (4.240 of 9.720 mW) | `scripts/power_share.py` on r38 | `0050ab2` | `measure_power_pct` |
-| FFT busy over the full-load window | reported | 81.5% | 81.5% | `scripts/power_share.py` on r38 | `0050ab2` | `full_load_fft_busy_pct` |
-| SLVT share of cells | 35% | 5.2% | 5.2% | `scripts/vt_share.py` on the r38 final netlist | `0050ab2` | `slvt_cell_pct` |
-| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | 99.5% | `scripts/gated_flops.py` on r38 | `0050ab2` | `gated_flop_pct` |
-| Scan chains that shift a pattern through | 16 | 16 | 16 | `scripts/scan_shift.py` on r38 | `0050ab2` | `scan_chains_flushed` |
-| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | 42,197 um2 | sign-off on r38 | `0050ab2` | `die_area_um2` |
-| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r38 netlist fills 57% of the frozen core after repair, the tree and the spares | same layout | flow, r38 | `0050ab2` | |
-| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 60,057 at 24 lanes | 60,057 | sign-off on r38 | `0050ab2` | `synth_cells` |
-| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `0050ab2` | `bench_sss_symbol_cycles` |
-| Router violations | none | none | same layout | flow on r38 | `0050ab2` | |
+| Setup slack at SS, both modes, with OCV | >= 0 | +112.6 ps | +11.0 ps | sign-off on r39 | `41ac060` | `setup_slack_ns` |
+| Hold slack at FF, both modes | >= 0 | +8.1 ps | +8.1 ps | sign-off on r39 | `41ac060` | `hold_slack_ns` |
+| Clock insertion delay at SS, every register and SRAM | 350 ps | 343.2 ps | 343.2 ps | `scripts/clock_insertion.tcl` on r39 | `41ac060` | `clock_insertion_ps` |
+| Clock skew at SS | 80 ps | 55.3 ps | 55.3 ps | `scripts/clock_insertion.tcl` on r39 | `41ac060` | `clock_skew_ps` |
+| Static IR drop at full load (3% at 1.25 x full load) | 2.4% | 1.63% (VSS), 1.50% (VDD) | 1.65% (VSS), 1.56% (VDD) | sign-off on r39 | `41ac060` | `ir_drop_pct` |
+| Power at full load, SRAMs included, as the sign-off counts it for IR (estimate) | reported | 46.6 mW | 48.1 mW | sign-off on r39 | `41ac060` | `power_mw` |
+| Leakage in the power at full load, as the sign-off counts it | reported | 1.888 mW | 1.888 mW | sign-off on r39 | `41ac060` | `leakage_power_mw` |
+| Idle standard-cell power, share of full load | 15% | 9.2% (0.782 of 8.540 mW) | 8.4% (0.802 of 9.570 mW) | `scripts/power_share.py` on r39 | `41ac060` | `idle_power_pct` |
+| Measure standard-cell power, share of full load | 45% | 43.2% (3.690 of 8.540 mW) | 42.9% (4.110 of 9.570 mW) | `scripts/power_share.py` on r39 | `41ac060` | `measure_power_pct` |
+| FFT busy over the full-load window | reported | 81.5% | 81.5% | `scripts/power_share.py` on r39 | `41ac060` | `full_load_fft_busy_pct` |
+| SLVT share of cells | 35% | 4.6% | 4.6% | `scripts/vt_share.py` on the r39 final netlist | `41ac060` | `slvt_cell_pct` |
+| Flops behind clock gates | at least 90% | 99.5%, the 57 spare flops counted as ungated | 99.5% | `scripts/gated_flops.py` on r39 | `41ac060` | `gated_flop_pct` |
+| Scan chains that shift a pattern through | 16 | 16 | 16 | `scripts/scan_shift.py` on r39 | `41ac060` | `scan_chains_flushed` |
+| Die area, frozen at RTL freeze | 42,197 um2 | 42,197 um2 (168.048 x 251.100 um) | 42,197 um2 | sign-off on r39 | `41ac060` | `die_area_um2` |
+| Utilization at RTL freeze (cells, taps, SRAMs over the core) | 54% | 54% at freeze; the r39 netlist fills 57% of the frozen core after repair, the tree and the spares | same layout | flow, r39 | `41ac060` | |
+| Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 60,057 at 24 lanes | 60,057 | sign-off on r39 | `41ac060` | `synth_cells` |
+| SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `41ac060` | `bench_sss_symbol_cycles` |
+| Router violations | none | none | same layout | flow on r39 | `41ac060` | |
 | DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 3 of 3 | release run of `make signoff` on r38 | `d47ca4c` | |
 | Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | release run of `make signoff` | `d47ca4c` | |
 
-Power, window and energy of each workload at both grades of 1.4.1, beside releases 1.4 and 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz; r38 at commit `0050ab2`). Release 1.3 (r26) read 0.955 and 0.990 mW in `idle`, 3.866 and 4.285 mW in `measure` and 8.788 and 9.837 mW in `full_load` at 1.064 and 1.2 GHz.
+Power, window and energy of each workload at both grades of 1.4.2, beside releases 1.4 and 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz; r39 at commit `41ac060`). Release 1.3 (r26) read 0.955 and 0.990 mW in `idle`, 3.866 and 4.285 mW in `measure` and 8.788 and 9.837 mW in `full_load` at 1.064 and 1.2 GHz.
 
-| Workload | 1.2 (r20), 1.064 GHz | 1.4 (r34), 1.064 GHz | 1.4 (r34), 1.2 GHz | 1.4.1 (r38), 1.064 GHz | 1.4.1 (r38), 1.2 GHz |
+| Workload | 1.2 (r20), 1.064 GHz | 1.4 (r34), 1.064 GHz | 1.4 (r34), 1.2 GHz | 1.4.2 (r39), 1.064 GHz | 1.4.2 (r39), 1.2 GHz |
 |---|---|---|---|---|---|
-| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ | 0.826 mW, 10,419 ns, 367.2 nJ | 0.850 mW, 9,244 ns, 326.0 nJ | 0.846 mW, 10,419 ns, 367.4 nJ | 0.873 mW, 9,244 ns, 326.2 nJ |
-| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ | 3.777 mW, 3,287 ns, 132.7 nJ | 4.189 mW, 2,917 ns, 119.8 nJ | 3.819 mW, 3,287 ns, 132.9 nJ | 4.236 mW, 2,917 ns, 119.9 nJ |
-| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ | 8.436 mW, 30,464 ns, 1,418.1 nJ | 9.445 mW, 27,029 ns, 1,298.2 nJ | 8.659 mW, 30,464 ns, 1,424.7 nJ | 9.695 mW, 27,029 ns, 1,304.7 nJ |
-| `idle` share, `scripts/power_share.py` | 9.8% | 10.2% | 9.3% | 10.2% | 9.4% |
-| `measure` share, `scripts/power_share.py` | 42.7% | 44.7% | 44.4% | 44.1% | 43.6% |
+| `idle` | 0.826 mW, 10,419 ns, 516.3 nJ | 0.826 mW, 10,419 ns, 367.2 nJ | 0.850 mW, 9,244 ns, 326.0 nJ | 0.741 mW, 10,419 ns, 366.3 nJ | 0.760 mW, 9,244 ns, 325.2 nJ |
+| `measure` | 3.697 mW, 3,287 ns, 180.8 nJ | 3.777 mW, 3,287 ns, 132.7 nJ | 4.189 mW, 2,917 ns, 119.8 nJ | 3.693 mW, 3,287 ns, 132.4 nJ | 4.099 mW, 2,917 ns, 119.5 nJ |
+| `full_load` | 8.674 mW, 30,464 ns, 1,869.3 nJ | 8.436 mW, 30,464 ns, 1,418.1 nJ | 9.445 mW, 27,029 ns, 1,298.2 nJ | 8.521 mW, 30,464 ns, 1,420.4 nJ | 9.544 mW, 27,029 ns, 1,300.6 nJ |
+| `idle` share, `scripts/power_share.py` | 9.8% | 10.2% | 9.3% | 9.2% | 8.4% |
+| `measure` share, `scripts/power_share.py` | 42.7% | 44.7% | 44.4% | 43.2% | 42.9% |
 
-Against 1.3, `idle` falls by 108.9 uW at 1.064 GHz and 117.3 uW at 1.2 GHz, `measure` by 47.5 and 48.8 uW, and `full_load` by 129 and 142 uW. Against 1.4 the block draws more in every workload (19.6 uW more in `idle` at 1.064 GHz): its clock trunk above the level-1 gates has 44 buffers drawing 197.3 uW in `idle`, against 31 buffers and 172.8 uW on r34, and the logic leaks 5.4 uW more (`runs/r38_fixes.rst`).
+Against 1.4, `idle` falls by 85.0 uW at 1.064 GHz and 89.3 uW at 1.2 GHz, and `measure` by 83.7 and 90.0 uW, while `full_load` reads 85 and 99 uW more. The clock trunk above the level-1 gates has 26 cells drawing 134.7 uW in `idle` at 1.064 GHz (31 buffers and 172.8 uW on r34), and 2,526 SLVT logic cells leak 211.8 uW (`runs/r39_clock_delay.rst`). The 1.2 GHz targets are figures: 0.861 mW for `idle` and 4.116 mW for `measure`, release 1.3's figures less the savings that the 1.064 GHz targets ask for. Both are met.
 
-By the specification's SRAM assumption (3 mW for an enabled SRAM, 0.1 mW for another), full load takes 38.8 mW at 1.064 GHz and 39.8 mW at 1.2 GHz on r38 (estimates, 10 of 11 SRAMs enabled).
+By the specification's SRAM assumption (3 mW for an enabled SRAM, 0.1 mW for another), full load takes 38.6 mW at 1.064 GHz and 39.6 mW at 1.2 GHz on r39 (estimates, 10 of 11 SRAMs enabled).
 
 The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included. The shares in the table above come from `scripts/power_share.py`, which times the same windows with its own activity mapping.
 
 ## Status
 
-Release 1.4.1 (closing layout r38) mends four defects of release 1.4 on one new layout. `make signoff` from a clean checkout of commit `d47ca4c` gives SIGNOFF PASS for `ncs` at 1.064 GHz and for `ncs_1g2` at 1.2 GHz on the same layout, with 16 of 16 figures agreeing in each grade's column (recorded under Releases below). The power targets of release 1.4 that r34 missed are missed by more on r38, as listed under Open.
+Release 1.4.2 (closing layout r39) keeps the four mends of release 1.4.1 and wins back the power that its layout lost on the clock trunk. On r39 the sign-off's size, placement, slack, clock, electrical, power and IR checks and the project's own checks pass at both grades, and `idle` and `measure` meet release 1.2's figures at 1.064 GHz and the 1.2 GHz targets. The release run is recorded under Releases below.
 
-Changed since 1.4:
+Changed since 1.4.1:
 
-- The scheduler sums `first` and `count` in 8 bits, so every range past context 63 ends with a job error report (code 1), also where the sum reaches 128 or more (first 63 and count 65, say).
-- `COMMAND` keeps and returns only `op`, `first` and `count`, so its bits 7:3 read as 0.
-- With its reset the APB side raises `apb_reset_flag`, and it raises no request until the core side, idle with the old request seen low and its acknowledge low, has acknowledged the flag. A transfer after an APB reset therefore gets its own answer also when `clk` stopped before the core side saw the old request fall. The first register read after an APB reset has 8 wait states instead of 4 (`doc/interface/registers.rst`, Resets).
-- The second set of M5 and M6 straps covers the placed lane array: after global placement the flow builds the grid again with the set over the box of the lane cells, and the layout check in CI (`lanes`) holds the lanes within half a strap pitch of the set. On r34 only 22% of the lane cells lay under it (`runs/r38_fixes.rst`). The VDD drop at full load fell from 1.81% to 1.50% at 1.064 GHz.
-- The small-end swap of the clock tree takes BUFx4 only on the trunk, which kept the insertion delay of the new layout at 342.3 ps (354.1 ps with the swap below the gates too).
-- The fault `context_request_twice` is caught by the scheduler's unit bench, which checks one acknowledge for each context request, and is planted at both grades.
+- After the clock tree is built, the flow rebuilds each trunk branch that ends at registers alone, the eight synchronizer and reset flops of `clk` and the eight of `pclk`, as one leaf buffer behind delay cells, and each trunk buffer that only pads a shallow gated branch as delay cells, each to the arrival that the tree gave it (`flow/clock_delay.tcl`, `doc/plan.rst`, Insertion delay). The trunk above the level-1 gates has 26 cells drawing 134.7 uW in `idle` at 1.064 GHz, against 44 buffers and 197.3 uW on r38.
 
-Open (`signoff/pending` lists the first three):
+Open (`signoff/pending` lists the first):
 
-- `idle` at 1.064 GHz reads 0.846 mW against release 1.2's 0.826 mW (0.826 mW on r34). The clock trunk of r38 has 44 buffers drawing 197.3 uW in `idle` (31 and 172.8 uW on r34), and the 2,884 SLVT logic cells that the 833 ps paths hold leak 255.4 uW. The 1.2 GHz target for `idle` is met (117.3 uW under 1.3, where 108.9 uW were needed).
-- `measure` at 1.064 GHz reads 3.819 mW against 3.697 mW. The FFT is busy in 87% of its window, and its dynamic power and the SLVT cells of its 833 ps paths hold most of the rest; retiming it would change the cycle counts that the locked bench fixes. The 1.2 GHz target for `measure` is met (48.8 uW under 1.3, where 47.5 uW were needed).
-- The `measure` share reads 44.1% at 1.064 GHz against release 1.2's 42.7% (45% is the specification's limit, which holds).
-- While a report waits for `rpt_ready`, the scheduler's level-1 gate stays open: the block drew 0.48 mW more at 1.064 GHz and 0.55 mW more at 1.2 GHz, 0.43 and 0.48 mW of it in `u_sched`, on r30a of release 1.4 (not measured again on r38). No power workload holds `rpt_ready` low.
+- The `measure` share reads 43.2% at 1.064 GHz against release 1.2's 42.7% (45% is the specification's limit, which holds). `measure` meets release 1.2's 3.697 mW with 3.693 mW, and `full_load` is lower than release 1.2's, so the share stays above it.
+- `full_load` reads 8.521 mW at 1.064 GHz and 9.544 mW at 1.2 GHz, 85 and 99 uW over release 1.4 (r38 read 223 and 250 uW over). The trunk accounts for part of the rise of r38; the rest, which came with the new netlist and placement of 1.4.1, is not traced. `full_load` is not a target.
+- While a report waits for `rpt_ready`, the scheduler's level-1 gate stays open: the block drew 0.48 mW more at 1.064 GHz and 0.55 mW more at 1.2 GHz, 0.43 and 0.48 mW of it in `u_sched`, on r30a of release 1.4 (not measured again on r39). No power workload holds `rpt_ready` low.
 - The SRAMs have typical timing views only, so every path through them, the SRAM power and the IR drop are estimates.
 - The bench runs take about 80 to 210 s together, depending on the load of the machine, against the sign-off's aim of 40 s: `search16` alone needs 6.15 million cycles at the minimum sample spacing (`doc/checks.rst`).
-- On the RTL of 1.4.1 the mutant check catches 28 of 30 and 17 of 20 at both grades. Five survivors (draws 1, 26, 96, 101 and 106) are listed in `doc/checks.rst` with the reason no output of the locked bench shows them. Draw 101 (`!ctx_ack` stuck at 1 in the context port) is a real defect of the port's handshake, which the scheduler's unit bench catches, but the sign-off's mutant check runs the locked bench only.
+- On the RTL of 1.4.1, which 1.4.2 keeps, the mutant check catches 28 of 30 and 17 of 20 at both grades. Five survivors (draws 1, 26, 96, 101 and 106) are listed in `doc/checks.rst` with the reason no output of the locked bench shows them. Draw 101 (`!ctx_ack` stuck at 1 in the context port) is a real defect of the port's handshake, which the scheduler's unit bench catches, but the sign-off's mutant check runs the locked bench only.
 
 ## Releases
 
