@@ -67,6 +67,7 @@ place-checks: $(FLOW_BUILD)/placed.def
 # The placement check must fail on a database with one supply pin cut.
 test-layout: $(FLOW_BUILD)/placed.def
 	$(PYTHON) tests/layout/run.py
+	$(PYTHON) tests/chains/run.py
 	NCS_ODB=$(ORFS_RESULTS)/3_place.odb NCS_BAD_ODB=$(FLOW_BUILD)/supply_cut.odb $(OPENROAD_EXE) -exit tests/layout/supply_cut.tcl > $(FLOW_BUILD)/supply_cut.log 2>&1
 	! NCS_ODB=$(FLOW_BUILD)/supply_cut.odb $(OPENROAD_EXE) -exit flow/place_checks.tcl > $(FLOW_BUILD)/supply_cut_check.log 2>&1
 	@grep -q "is not connected" $(FLOW_BUILD)/supply_cut_check.log && echo "place checks fail on a cut supply: PASS"

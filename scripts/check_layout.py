@@ -325,7 +325,7 @@ def check_chains(design, report):
             master = design.components.get(inst, ("", None))[0]
             if pin == "GCLK":
                 drivers[net] = (inst, "CLK")
-            elif pin == "Y" and re.match(r"(BUF|INV|CKINV)", master):
+            elif pin == "Y" and re.match(r"(BUF|INV|CKINV|HB)", master):
                 drivers[net] = (inst, "A")
     flops = sorted(name for name, (master, _) in design.components.items() if master.startswith("SDFH"))
     plain = sorted(name for name, (master, _) in design.components.items()

@@ -75,7 +75,7 @@ def clock_drivers(netlist):
             master = netlist.master(inst)
             if pin == "GCLK":
                 drivers[net] = (inst, "CLK")
-            elif pin == "Y" and re.match(r"(BUF|INV|CKINV)", master):
+            elif pin == "Y" and re.match(r"(BUF|INV|CKINV|HB)", master):
                 drivers[net] = (inst, "A")
     return drivers
 
