@@ -47,12 +47,12 @@ Views
 The SDC and Liberty files are in ps and fF, the units of the kit's Liberty. The SPEF is in ns and pF.
 
 - The SPEF is extracted as the flow and the sign-off extract it, from the platform's ``rcx_patterns.rules`` with the via resistances of its ``setRC.tcl``. The ASAP7 kit has one set of RC rules, and the sign-off times both its slow and its fast corner with them. There is no min RC corner, so ``ncs_top.min.spef`` is the same extraction as ``ncs_top.max.spef``, with one comment line at its top that says so. The two names are kept for tools that expect a max and a min file. On r18 the extraction equals the sign-off's parasitics byte for byte, apart from the date line.
-- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_fft.u_multiplier0.held_pass_q[1]`` on ``clk`` and ``u_apb.bridge_addr[7]`` on ``pclk`` on r38. The sign-off chooses the register again at each corner.
+- The SDC is what the timer writes after reading ``constraints/ncs_func.sdc`` or ``constraints/ncs_shift.sdc`` on the netlist with its parasitics. The port delays are numbers against a reference register (``-reference_pin``), so the file needs no script of this machine. The reference is the register nearest the mean clock arrival at SS: ``u_capture.ring_rd_data[15]`` on ``clk`` and ``u_apb.apb_prdata[10]`` on ``pclk`` on r39. The sign-off chooses the register again at each corner.
 - The models are written one corner to a session, since with several corners loaded the fast model gets the slow delays. They come from the functional SDC without its ``set_driving_cell`` lines, because the model would otherwise count the clock port's driver into every arc. Their delays include the block's derates (5%, and 10% on the SRAMs). Shift timing is in the shift SDC only.
 - The abstract blocks M1 to M7 over the whole die. Its supply pins are the M9 straps, which are the layout's pins, and the M8 straps under them.
 - The GDS holds the SRAMs as empty cells, because the platform has no layout of them. The chip's GDS merge must supply them.
 
-Views of r38 (release 1.4.1), as ``make views`` printed them:
+Views of r39 (release 1.4.2), as ``make views`` printed them:
 
 .. list-table::
    :header-rows: 1
@@ -61,20 +61,20 @@ Views of r38 (release 1.4.1), as ``make views`` printed them:
      - Size
      - Content
    * - GDS
-     - 94.3 MB
-     - 348 cells, 43 layers, 929,391 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
+     - 93.8 MB
+     - 340 cells, 43 layers, 925,084 instances in the top, 11 SRAMs in 5 empty cells, 221 pin labels
    * - LEF
      - 40 kB
      - 219 signal pins (186 on M4, 33 on M5), VDD with 38 and VSS with 39 shapes on M8 and M9, obstructions on M1 to M7
    * - Netlist
      - 9.2 MB
-     - 70,971 cells and 11 SRAMs, 75,122 nets
+     - 70,887 cells and 11 SRAMs, 75,036 nets
    * - SPEF, each
-     - 106.2 MB
+     - 106.0 MB
      - every net of the netlist with more than one pin
    * - SDC, ``func``, ``func_1g2`` and ``shift``
-     - 97 kB each
-     - setup slack +115.1 ps (``func``, 940 ps), +11.1 ps (``func_1g2``, 833 ps) and +2,187.6 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
+     - 94 kB each
+     - setup slack +112.6 ps (``func``, 940 ps), +11.0 ps (``func_1g2``, 833 ps) and +2,182.6 ps (``shift``) at SS when read back, as in the sign-off. The 57 spare flops are the only unclocked registers.
    * - Liberty, each corner
      - 186 kB
      - 219 pins, 318 timing groups of 636 arcs, from the 940 ps constraints. An arc does not depend on the period, so the models serve both grades.
@@ -106,7 +106,7 @@ Clocks
 
 ``pclk`` is asynchronous to ``clk``, and either clock may stop. Setup uncertainty is 28 ps and hold uncertainty 8 ps on both. Every crossing between the two is bounded by one ``clk`` period of delay with no hold check.
 
-The block has its own clock tree from each port. Seen from the ``clk`` pin, on r20 where the source names r20 and on r18 otherwise:
+The block has its own clock tree from each port. Seen from the ``clk`` pin, on r39:
 
 .. list-table::
    :header-rows: 1
@@ -117,42 +117,42 @@ The block has its own clock tree from each port. Seen from the ``clk`` pin, on r
      - FF
      - Source
    * - Latest arrival at a register or SRAM, port driven by ``BUFx8_ASAP7_75t_R``
-     - 317.7 ps
+     - 343.2 ps
      -
      -
-     - ``scripts/clock_insertion.tcl`` on r20 (limit 350 ps)
+     - ``scripts/clock_insertion.tcl`` (limit 350 ps)
    * - Skew over those sinks
-     - 40.8 ps
+     - 55.3 ps
      -
      -
-     - ``scripts/clock_insertion.tcl`` on r20 (limit 80 ps)
+     - ``scripts/clock_insertion.tcl`` (limit 80 ps)
    * - Mean arrival at the registers, ``clk``
-     - 276.1 ps
-     - 207.1 ps
-     - 168.4 ps
-     - sign-off on r18
+     - 290.8 ps
+     - 217.0 ps
+     - 175.4 ps
+     - sign-off, clock check
    * - Mean arrival at the registers, ``pclk``
-     - 143.6 ps
-     - 106.2 ps
-     - 85.4 ps
-     - sign-off on r18
+     - 130.5 ps
+     - 95.1 ps
+     - 75.1 ps
+     - sign-off, clock check
    * - Clock tree path in the model, ``clk``, min and max (rise)
-     - 235.5, 287.8 ps
-     - 177.0, 217.5 ps
-     - 143.7, 178.5 ps
-     - ``ncs_top_*.lib`` of r20
+     - 244.5, 309.3 ps
+     - 186.0, 233.0 ps
+     - 147.8, 193.4 ps
+     - ``ncs_top_*.lib``
    * - Clock tree path in the model, ``pclk``, min and max (rise)
-     - 123.6, 133.8 ps
-     - 94.1, 102.2 ps
-     - 77.4, 84.4 ps
-     - ``ncs_top_*.lib`` of r20
+     - 111.0, 124.9 ps
+     - 82.1, 92.8 ps
+     - 65.7, 74.8 ps
+     - ``ncs_top_*.lib``
 
 The model's figures are lower than the script's because the model has no driver on the port, which costs about 17 ps at SS. On r18, with the same parasitics and no driver the script read 266.1 to 303.9 ps at SS, and the model's maximum of 289.3 ps was that latest arrival without its 5% late derate, to within 0.1 ps.
 
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The front end and the modem DSP are balanced to the same tree, so the chip's registers at the ports must see ``clk`` at about the block's mean arrival (276.1 ps after the pin at SS). In the SDC this is ``-reference_pin`` on a register near that mean. The models carry the same fact as clock tree paths and as port checks against the pin, which is why ``fe_*`` has hold checks of up to 209 ps at SS and 133 ps at FF. A top whose registers are clocked well before the block's would see those as hold misses.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The front end and the modem DSP are balanced to the same tree, so the chip's registers at the ports must see ``clk`` at about the block's mean arrival (290.8 ps after the pin at SS on r39). In the SDC this is ``-reference_pin`` on a register near that mean. The models carry the same fact as clock tree paths and as port checks against the pin, which is why ``fe_*`` has hold checks of up to 189 ps at SS and 129 ps at FF on r39. A top whose registers are clocked well before the block's would see those as hold misses.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ The block has one supply, VDD, and ground, VSS, at 0.63 V at the slow corner. M8
 
 The M9 straps run north to south, 1.6 um wide on a 10.8 um pitch with VDD and VSS alternating, and the M8 straps under them run east to west on the same pitch. Both are pins in the abstract.
 
-The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. On r38 the sign-off read 1.50% on VDD and 1.63% on VSS at the 1.064 GHz grade's full-load power of 46.8 mW, and 1.56% and 1.65% at the 1.2 GHz grade's 48.3 mW, so 1.95% and 2.06% at 1.25 times full load at 1.2 GHz, the larger of the two grades. The worst nodes lie at the SSS metric SRAMs (VSS at both grades, VDD at 1.064 GHz) and at the FFT work memory (VDD at 1.2 GHz). A second set of M5 and M6 straps, halfway between the others, covers the placed SSS lane array, where the full-load current of the logic is highest. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 1.95 of the 3% on VDD and 2.06 on VSS at the 1.2 GHz grade (1.88 and 2.04 at 1.064 GHz), and the chip's drop to the bumps must fit in the remaining 1.05% (6.6 mV) on VDD and 0.94% (5.9 mV) on VSS, because the drops of the levels add.
+The static drop limit is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load power. On r39 the sign-off read 1.50% on VDD and 1.63% on VSS at the 1.064 GHz grade's full-load power of 46.6 mW, and 1.56% and 1.65% at the 1.2 GHz grade's 48.1 mW, so 1.95% and 2.06% at 1.25 times full load at 1.2 GHz, the larger of the two grades. The worst nodes lie at the SSS metric SRAMs (VSS at both grades, VDD at 1.064 GHz) and at the FFT work memory (VDD at 1.2 GHz). A second set of M5 and M6 straps, halfway between the others, covers the placed SSS lane array, where the full-load current of the logic is highest. The sign-off counts more power for every SRAM than the specification's assumption does (see Estimates), so these drops are upper bounds of the drop by that assumption. The block therefore takes 1.95 of the 3% on VDD and 2.06 on VSS at the 1.2 GHz grade (1.88 and 2.04 at 1.064 GHz), and the chip's drop to the bumps must fit in the remaining 1.05% (6.6 mV) on VDD and 0.94% (5.9 mV) on VSS, because the drops of the levels add.
 
 Routing
 -------
@@ -393,16 +393,16 @@ Estimates
 ---------
 
 - The SRAMs have a typical timing view only, which stands in at every corner with a 10% derate. Every path that starts or ends at an SRAM is an estimate. No arc of the block's models rests on them, because no port has a path to or from an SRAM.
-- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r38 it is 46.8 mW at full load at 1.064 GHz, of which 8.7 mW are standard cells, 5.1 mW SRAM Liberty power and 33.0 mW the fixed figure, and 48.3 mW at 1.2 GHz (9.7, 5.6 and 33.0 mW). Each SRAM's clock stops when it is not accessed.
-- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r38 gives 38.8 mW at full load (10 SRAMs enabled), 22.3 mW in ``measure`` (6) and 1.9 mW in ``idle`` (none) at 1.064 GHz, and 39.8, 22.7 and 2.0 mW at 1.2 GHz. An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
+- The sign-off's power and IR checks add a fixed 3 mW (``power.macro_mw``) to the Liberty power of each of the eleven SRAMs, enabled or not. This is the total that the IR drop rests on, and the one in ``runs/signoff.csv`` and the README. On r39 it is 46.6 mW at full load at 1.064 GHz, of which 8.5 mW are standard cells, 5.1 mW SRAM Liberty power and 33.0 mW the fixed figure, and 48.1 mW at 1.2 GHz (9.5, 5.6 and 33.0 mW). Each SRAM's clock stops when it is not accessed.
+- The specification assumes 3 mW for an enabled SRAM and 0.1 mW for a disabled one. With the sign-off's standard cells, ``make workload-reports`` on r39 gives 38.6 mW at full load (10 SRAMs enabled), 22.2 mW in ``measure`` (6) and 1.8 mW in ``idle`` (none) at 1.064 GHz, and 39.6, 22.6 and 1.9 mW at 1.2 GHz. An SRAM counts as enabled when its ``ce_in`` toggles in the workload's window.
 - ``make workload-reports`` prints both totals for each workload (``scripts/power_units.py table``). Both rest on assumed SRAM power, so they and the IR drop are estimates. The power shares count standard cells only.
 - The SRAMs have no layout, so DRC and LVS read them as black boxes, and the GDS holds them as empty cells.
 
 Open items and known weaknesses
 -------------------------------
 
-- On r38, the closing layout of release 1.4.1, the sign-off's size, timing, clock, electrical, power and IR checks pass at both grades, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 44.1% of ``full_load`` at 1.064 GHz against 45% (3.830 of 8.680 mW, ``scripts/power_share.py``) and 43.6% at 1.2 GHz. ``README.md`` gives every target against its result.
+- On r39, the closing layout of release 1.4.2, the sign-off's size, timing, clock, electrical, power and IR checks pass at both grades, and so do the project's own checks. The ``measure`` power share, which the sign-off command does not measure, is 43.2% of ``full_load`` at 1.064 GHz against 45% (3.690 of 8.540 mW, ``scripts/power_share.py``) and 42.9% at 1.2 GHz. ``README.md`` gives every target against its result.
 - The SRAMs have typical timing views only, so their paths are estimates at every corner (see Estimates).
-- Hold slack at FF on r38 is +8.0 ps in both modes. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
+- Hold slack at FF on r39 is +8.1 ps in both modes. Flat timing at the chip can read hold a few ps worse than the block alone, so the chip should time the block flat with the netlist and SPEF, not only with the models.
 - The flow repairs hold after routing and recovers leakage on the sign-off's extraction of the routed DEF, so the two read the same hold at every capture SRAM data input (on r34, +9.81 ps at the worst, ``runs/r27_power_recovery.rst``); on r26 the flow's own extraction read them up to 5.9 ps better.
 - A PSS lag is still chosen per half-frame on the 2-sample grid of the decimated correlation, and for a cell near the noise in every half-frame it can still be up to 6 samples off (``doc/plan.rst``, Known weaknesses).

@@ -471,6 +471,15 @@ cells).
      - 0 short (5 over the adjusted capacity)
      - 0
      - 41,296 um2, 57%
+   * - r39
+     - as r38 (``41ac060``), from the placed r38
+     - delay cells in place of the trunk's padding buffers and ungated-register chains; closing layout of release 1.4.2 (``r39_clock_delay.rst``)
+     - +11.0 (833 ps)
+     - 0
+     - +8.1
+     - 0 short (8 over the adjusted capacity)
+     - 0
+     - 41,296 um2, 57%
 
 Records:
 
@@ -518,6 +527,9 @@ Records:
 - ``r38_fixes.rst``: the four defects of release 1.4.1, the insertion delay
   of r38a and its cause, the lane straps of r34 and r38, the closing layout
   r38 with its tests and power, and the release run.
+- ``r39_clock_delay.rst``: the clock trunk of r38 and its power, the delay
+  cells that take the place of its padding buffers, the closing layout r39 of
+  release 1.4.2 with its power beside r34 and r38, and the release run.
 
 r06 rebuilt ``build/flow`` with the settings of r04 after r05. r07 added the
 port buffers and r08 the supply connection of the ``scan_en`` tree and the
@@ -525,7 +537,7 @@ frozen outline; r08 was the database of the first recorded whole sign-off, and
 r10 that of the second. r13 was the closing layout of release 1.0, and its
 power and IR drop by workload are in ``r13_workloads.rst``. r18 is the closing
 layout of release 1.1, r20 that of release 1.2, r26 that of release 1.3,
-closed at 833 ps and signed off at both speed grades, r34 that of release 1.4, and r38 that of release 1.4.1. ``ci_lanes.rst`` records the timing of the CI stages.
+closed at 833 ps and signed off at both speed grades, r34 that of release 1.4, r38 that of release 1.4.1, and r39 that of release 1.4.2. ``ci_lanes.rst`` records the timing of the CI stages.
 
 Timing of p01 to p04 before the fix was read with the layout tool's own timer,
 which is up to 40 ps pessimistic on some paths from constant registers
