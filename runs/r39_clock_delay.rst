@@ -171,3 +171,22 @@ The routed layout, drawn by ``flow/picture.tcl`` (``make route-picture``):
 .. image:: r39_routed.png
 
 Not measured again on r39: the FIFO with ``rpt_ready`` held low (r30a of release 1.4) and the hold table at the capture SRAM data inputs (``r27_power_recovery.rst``). The unit benches were not run again, since no RTL changed.
+
+Release run
+-----------
+
+Release 1.4.2 is commit ``4d2db2d``. ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of it, beside a copy of the lock, in 85 minutes. It rebuilt the layout from the RTL to GDS, and the final DEF and netlist are byte for byte those of r39 (MD5 ``ce3f5e595409...`` and ``0888f0e038ce...``). Both grades sign off; the project's own checks pass (6 at 1.064 GHz, 2 at 1.2 GHz) and 16 of 16 figures of the README's table agree in each grade's column. Gate-level runs pass 24 of 24 items at each grade, DRC and LVS pass, the crossings check passes, and the faults check catches 3 of 3 at each grade. The worst paths, from ``build/signoff/*/report.json``::
+
+  ncs      setup/func/SS        0.11796 ns  u_pss.evaluation_count[3]$_DFFE_PP_/QN to u_pss.x_sample_i[15]$_DFF_P_/D
+  ncs      output_setup/func/SS 0.11265 ns  u_sss.u_metric_path.read_done[0]$_DFF_P_/QN to scan_out[9]
+  ncs      hold/func/FF         0.008068 ns u_fft.a0_q_copy[4]$_DFFE_PP_/QN to u_fft.b0_i_copy[10]$_DFFE_PP_/SI
+  ncs      setup/shift/SS       2.1826 ns   scan_en to u_pss.u_evaluation_gate.u_icg/SE
+  ncs_1g2  setup/func/SS        0.010957 ns u_pss.evaluation_count[3]$_DFFE_PP_/QN to u_pss.x_sample_i[15]$_DFF_P_/D
+  ncs_1g2  output_setup/func/SS 0.048448 ns u_sss.u_metric_path.read_done[0]$_DFF_P_/QN to scan_out[9]
+
+The DRC deck ran on 89 of the die's 442 windows, the sign-off's sample, and its 69,658 markers in 14 rules that stock blocks break too were not judged. The mutant check caught 28 of 30 over all modules and 17 of 20 in control logic at both grades, with survivors 1, 26, 96, 101 and 106 as on 1.4.1 (``doc/checks.rst``). The last lines of ``make signoff``::
+
+  make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 16 of 16 figures agree
+  make signoff: SIGNOFF PASS ncs_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 2 passed and 0 failed; compare_figures: 16 of 16 figures agree
+
+``make views`` then ran on the same checkout and passed in 7 minutes, with +112.6 ps in ``func``, +11.0 ps in ``func_1g2`` and +2,182.6 ps in ``shift`` at SS on read-back. On ``8512ccf`` it had stopped at the scan chain list, which did not trace a clock through delay cells (mended in ``b205bc5``).

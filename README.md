@@ -30,8 +30,8 @@ Every figure comes from the run and commit named in its row, on the closing layo
 | Synthesized cells | nearest the estimate of 48,000 by `LANES` (24 to 48); corrected estimate about 59,000 at 24 lanes | 60,057 at 24 lanes | 60,057 | sign-off on r39 | `41ac060` | `synth_cells` |
 | SSS symbol time, full load | ceil(1008 / LANES) x 64 = 2,688 at 24 lanes | 2,685 cycles | 2,685 cycles | bench `full_load` at each grade's clock | `41ac060` | `bench_sss_symbol_cycles` |
 | Router violations | none | none | same layout | flow on r39 | `41ac060` | |
-| DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 3 of 3 | release run of `make signoff` on r38 | `d47ca4c` | |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | release run of `make signoff` | `d47ca4c` | |
+| DRC, LVS, gate-level runs, faults | pass | pass: gate-level 24 of 24, faults 3 of 3 | pass: gate-level 24 of 24, faults 3 of 3 | release run of `make signoff` on r39 | `4d2db2d` | |
+| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 (the sign-off's bars) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | release run of `make signoff` | `4d2db2d` | |
 
 Power, window and energy of each workload at both grades of 1.4.2, beside releases 1.4 and 1.2 (the sign-off's power check run on each workload, standard cells only; `make workload-reports`, with `SIGNOFF_CONFIG=signoff/ncs_1g2.toml` and `WORKLOAD_SDC=constraints/ncs_func_1g2.sdc` for 1.2 GHz; r39 at commit `41ac060`). Release 1.3 (r26) read 0.955 and 0.990 mW in `idle`, 3.866 and 4.285 mW in `measure` and 8.788 and 9.837 mW in `full_load` at 1.064 and 1.2 GHz.
 
@@ -51,11 +51,12 @@ The energy is `workload_energy_nj` of the sign-off's power check, SRAMs included
 
 ## Status
 
-Release 1.4.2 (closing layout r39) keeps the four mends of release 1.4.1 and wins back the power that its layout lost on the clock trunk. On r39 the sign-off's size, placement, slack, clock, electrical, power and IR checks and the project's own checks pass at both grades, and `idle` and `measure` meet release 1.2's figures at 1.064 GHz and the 1.2 GHz targets. The release run is recorded under Releases below.
+Release 1.4.2 (closing layout r39) keeps the four mends of release 1.4.1 and wins back the power that its layout lost on the clock trunk. `make signoff` from a clean checkout of commit `4d2db2d` gives SIGNOFF PASS for `ncs` at 1.064 GHz and for `ncs_1g2` at 1.2 GHz on the same layout, with 16 of 16 figures agreeing in each grade's column (recorded under Releases below). `idle` and `measure` meet release 1.2's figures at 1.064 GHz and the 1.2 GHz targets.
 
 Changed since 1.4.1:
 
 - After the clock tree is built, the flow rebuilds each trunk branch that ends at registers alone, the eight synchronizer and reset flops of `clk` and the eight of `pclk`, as one leaf buffer behind delay cells, and each trunk buffer that only pads a shallow gated branch as delay cells, each to the arrival that the tree gave it (`flow/clock_delay.tcl`, `doc/plan.rst`, Insertion delay). The trunk above the level-1 gates has 26 cells drawing 134.7 uW in `idle` at 1.064 GHz, against 44 buffers and 197.3 uW on r38.
+- The scan chain list of the views (`scripts/scan_chains.py`) and the chain check of `scripts/check_layout.py` trace a clock through delay cells as well (`tests/chains/run.py`).
 
 Open (`signoff/pending` lists the first):
 
@@ -72,12 +73,27 @@ Each release is named by its commit. Tags are not relied on, since a checkout ma
 
 | Release | Commit | Closing layout | Built from | Sign-off |
 |---|---|---|---|---|
+| 1.4.2 | `4d2db2d` | r39 | `41ac060` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 16 of 16 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.4.1 | `d47ca4c` | r38 | `0050ab2` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 16 of 16 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.4 | `a748cd3` | r34 | `019184f` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 16 of 16 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.3 | `5e4b5fe` | r26 | `8637ac5` | `make signoff` from a clean checkout: SIGNOFF PASS at both grades, 15 of 15 figures agree in each (recorded below). `make views` passed on the same checkout |
 | 1.2 | `b049495` | r20 | `9eeedca` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (recorded below). `make views` fails on `b049495` at the spare flops' unclocked pins; the views of 1.2 come from `03a178b`, whose read-back accepts them, on the same layout |
 | 1.1 | `d833f9b` | r18 | `b502dc7` | `make signoff` from a clean checkout: SIGNOFF PASS, 15 of 15 figures agree (`705f443`) |
 | 1.0 | `bb9816f` | r13 | `bb9816f` | whole sign-off on r13: SIGNOFF PASS; the project's `measure` share read 56.1% against 45%, so 1.0 missed that target |
+
+Release 1.4.2 is commit `4d2db2d`. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it, beside a copy of the lock. It rebuilt the layout from the RTL to GDS, and the final DEF and netlist are byte for byte those of r39 (MD5 `ce3f5e595409...` and `0888f0e038ce...`). It then ran the whole sign-off of both grades beside the project's own checks in 85 minutes, recorded the figures of both in `runs/signoff.csv`, and compared the table above with each grade's column. The results:
+
+- Gate-level runs: 24 of 24 items at each grade.
+- DRC and LVS: pass (DRC on the sign-off's sample of 89 of the die's 442 windows, with 69,658 markers in 14 rules that stock blocks break too not judged).
+- Faults: 3 of 3 caught at each grade.
+- Mutants: 28 of 30 and 17 of 20 caught at each grade, with the survivors of 1.4.1.
+
+`make views` then ran on the same checkout and passed in 7 minutes. Its read-back at SS gives +112.6 ps in `func`, +11.0 ps in `func_1g2` and +2,182.6 ps in `shift`. The last lines of `make signoff`:
+
+```
+make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 16 of 16 figures agree
+make signoff: SIGNOFF PASS ncs_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 2 passed and 0 failed; compare_figures: 16 of 16 figures agree
+```
 
 Release 1.4.1 is commit `d47ca4c`. `make signoff SIGNOFF_FLAGS=--record` ran on a clean checkout of it, beside a copy of the lock. It rebuilt the layout from the RTL to GDS, and the final DEF and netlist are byte for byte those of r38 (MD5 `aafc0f683c1e...` and `4c51efbd4285...`). It then ran the whole sign-off of both grades beside the project's own checks in 146 minutes, recorded the figures of both in `runs/signoff.csv`, and compared the table above with each grade's column. The results:
 
@@ -127,7 +143,7 @@ Release 1.2 is commit `b049495`. `make signoff SIGNOFF_FLAGS=--record` ran on a 
 make signoff: SIGNOFF PASS ncs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; own checks 6 passed and 0 failed; compare_figures: 15 of 15 figures agree
 ```
 
-The run records of the closing layouts, with the worst paths of each mode, are `runs/r38_fixes.rst` (1.4.1), `runs/r27_power_recovery.rst` (1.4), `runs/r22_speed_grade.rst` (1.3), `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
+The run records of the closing layouts, with the worst paths of each mode, are `runs/r39_clock_delay.rst` (1.4.2), `runs/r38_fixes.rst` (1.4.1), `runs/r27_power_recovery.rst` (1.4), `runs/r22_speed_grade.rst` (1.3), `runs/r20_release.rst` (1.2) and `runs/r18_release.rst` (1.1).
 
 ## Layout of the repository
 
