@@ -103,11 +103,11 @@ FFT job order and X buffers
 
 The FFT runs one transform at a time, in this order for every job: the PSS transform, then at once its SSS transform. The SSS transform writes X buffer 0 or 1 in turn. Both transforms of a job wait until its X buffer is free, which means that the sweep two jobs back has ended. In that gap the FFT takes CRS symbols of cells whose NID is known, one at a time. So a CRS transform only ever falls between one job's SSS transform and the next job's PSS load, and it never overwrites working array A of a job.
 
-With this order the next job's transforms start at most one CRS transform after the previous sweep ends, and they end before the running sweep does at every lane count from 24 to 48 (one CRS symbol, a PSS and an SSS transform fit in every sweep). The scheduler raises ``sss_start`` in the cycle after the first cycle in which ``sss_busy`` is low, and the SSS correlator keeps its lane slot cadence across that gap. Sweeps of one window therefore follow each other every ``ceil(1008 / LANES) * 64`` cycles, and the CRS symbols of the cells fill the FFT in between.
+With this order the next job's transforms start at most one CRS transform after the previous sweep ends, and they end before the running sweep does at every lane count from 24 to 48 (one CRS symbol, a PSS and an SSS transform fit in every sweep). The scheduler raises ``sss_start`` in the cycle after the first cycle in which ``sss_busy`` is low, and the SSS correlator keeps its lane slot cadence across that gap. Sweeps of one window therefore follow each other every ``ceil(1008 / LANES) * 64`` cycles, the first interval of a window 2 cycles more, and the CRS symbols of the cells fill the FFT in between.
 
 The result of a sweep arrives with ``sss_done`` after the sweep's tail, while the next sweep runs. It is held in a result register and written to the context within a few cycles, long before the next result.
 
-Reports leave during the window, one context at a time in context order, because sweep results and measurements end in that order. A report is started only when the FIFO is not full, so inside a window the scheduler never waits in ``ST_PUSH`` and a full FIFO never holds back a result. With measurement, each cell's reports wait for its CRS transform, which runs behind the next job's PSS and SSS transforms. The last two cells of a window have no later job and report sooner after their sweeps, so the sweep period is the report cadence of the cells before the last two of a window. With four CRS symbols a cell, the reports of a cell follow the start of its sweep by a time that varies between these cells by up to 18 cycles (full-load run at 940 and 833 ps), so over k intervals the report cadence lies within 18 / k cycles of the sweep period. The full-load run measures the cadence from the report stream (``sss_symbol_cycles``).
+Reports leave during the window, one context at a time in context order, because sweep results and measurements end in that order. A report is started only when the FIFO is not full, so inside a window the scheduler never waits in ``ST_PUSH`` and a full FIFO never holds back a result. With measurement, each cell's reports wait for its CRS transform, which runs behind the next job's PSS and SSS transforms. The last two cells of a window have no later job and report sooner after their sweeps, so the sweep period is the report cadence of the cells before the last two of a window. At 24 lanes with ``CFG_MEASURE`` = 0x0F, no context access over APB and the FIFO read at once, the reports of a cell follow the start of its sweep by a time that varies between these cells by up to 145 cycles, so over any k intervals, the first of the window included, the report cadence lies within 145 / k cycles of the sweep period. The full-load run measures the cadence from the report stream (``sss_symbol_cycles``).
 
 .. list-table:: Full-load run with ``CFG_MEASURE`` = 0x01
    :header-rows: 1
